@@ -1,0 +1,74 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone. Each finding below was shown with a failing case, and the plan was changed where a fix is listed. The last column names the test or run that covers the finding; where that test or run does not exist yet, it says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A single SPI write toggles its request at the last SCK rise. If spi_cs_n, rising 25 ns later, also cleared the held address, data and toggle, the write could land as zero and the core could see a second request with reset address and direction.
+     - serious
+     - spi_cs_n resets only the bit counter, shift register and MISO enable. The request toggle, held address, direction and data and the acknowledge synchronizer are reset by rst_n alone. A request is complete at the last SCK rise that carries it.
+     - bench run test=spi (single write with chip select raised half an SCK period after the last edge, read-back of that register and address 0, odd and even bursts)
+   * - R2
+     - At LANES = 6 the last lag group is 252 to 257. Lags 256 and 257 would fold into the next pair's lags 0 to 3, and the peak search could report lag 256 as 0.
+     - serious
+     - A valid bit per lane, set for lags below 256, gates the fold write and the peak compare.
+     - bench run test=workload (plane at lags 0 to 3 and 252 to 255 of every pair against the model); mutants of the valid gate
+   * - R3
+     - A synchronized copy of test mode on a scan chain would load shift data at the second shift edge, drop test mode, return the SPI flip-flops to spi_sck and let shift data reset the core.
+     - serious
+     - Test mode comes straight from the TAP's instruction flip-flop, which is not on a chain, and is listed as a static crossing.
+     - scan shift simulation of the netlist through all six chains, test mode entered through the TAP pins (not written yet)
+   * - R4
+     - TDO launched on the falling edge of TCK and strobed on the next rising edge leaves 3.5 ns after a 20 ns output delay, less than the output pad alone.
+     - serious
+     - The tester samples TDO on the next falling edge. The constraints say so with -clock_fall, and the integration notes state the departure from the usual strobe.
+     - sign-off timing of jtag_tdo in func, shift and mbist at the slow and fast corners
+   * - R5
+     - A memory BIST in mid-hop leaves the phase and plane memories cleared, and the resumed search would report every pair at lag 128 with a normal interrupt.
+     - serious
+     - Starting BIST stops the datapath. When it ends, the hop in flight is dropped without an interrupt, the init sequence runs, the hop count restarts and STATUS.FRESH is set.
+     - bench run test=bist_mid_search
+   * - R6
+     - PH0 and PH1 upright and stacked need 1,609 um of height below the notch, where 1,573 um are available, and two upright plane macros do not fit on the east edge.
+     - serious
+     - PH0 and PH1 stand end to end under the notch facing south, and the four plane macros form a 2 x 2 back-to-back block below the lane channel, placed and checked by script.
+     - the macro placement script's overlap and channel check, seen to fail on a bad placement; placed run with its layout picture
+   * - R7
+     - At-speed BIST of all 13 macros at once draws about 108 mW, six times the SRAM power that the grid is sized for.
+     - serious
+     - BIST runs in seven groups of at most two 512x64 macros, each within the search's SRAM power.
+     - the group arithmetic in the specification; the BIST netlist simulation through JTAG (not written yet)
+   * - R8
+     - The cell limit of 64,000 lets the synthesized netlist reach 96,000 cells, three times the estimate.
+     - minor
+     - None. The limit is a ceiling by design. The estimate is met by choosing LANES at the first synthesis, and the count is reported.
+     - first synthesis count in runs/
+   * - R9
+     - A windowed full-scale tone sums to 8.39 million on one bin and a clipped square wave to 10.7 million, which would wrap a 24-bit store without scaling.
+     - minor
+     - The FFT scales by one half at every stage with rounding, in the model and in the RTL.
+     - bench run test=tone against the model
+   * - R10
+     - With jtag_trst_n undriven and TCK idle, scan mode or the BIST start could power up set, leaving the SPI port dead or BIST running at boot.
+     - minor
+     - jtag_trst_n is held low by a board pull-down when no tester is attached. The interface and integration documents say so.
+     - bench run test=reset_jtag; gate-level simulation from all ones
+   * - R11
+     - Hold at the macro inputs needs up to 1.05 ns at the slow corner on up to 1,600 functional pins.
+     - minor
+     - Budget corrected. BIST masks are tied and each BIST pattern bit gets its hold delay once ahead of its fan-out.
+     - hold slack at fast and slow in sign-off; hold buffer count in the run record (not run yet)
+   * - R12
+     - The board loads of 5 pF and 10 pF exceed the output pads' Liberty max_capacitance.
+     - minor
+     - The pads' outside pins are listed with that reason and held to their tables' range. irq uses IOPadOut16mA.
+     - sign-off electrical check (not run yet)

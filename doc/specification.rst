@@ -1,0 +1,373 @@
+Specification
+=============
+
+ssl_chip localizes a talker in a car cabin from eight PDM microphones. It decimates every microphone to 48 kHz, transforms each microphone's last 1,024 samples every hop of 256 samples, and keeps the phase of bins 1 to 256 with a 4-bit magnitude class. A voice detector judges every hop from the classes. When it fires, the phase-transform correlation of all 28 microphone pairs is evaluated on 256 lags, folded into a smoothed correlation plane, and the peak of every pair is reported over SPI with one interrupt. The estimator is the phase transform of "Robust Sound Localization in 0.18 um CMOS", section III, equation (8), extended to 28 pairs and to fractional lags.
+
+The chip is one flat level, ssl_chip, with its pad ring and the core ssl_core, in IHP SG13G2 at 122.88 MHz. What is seen at the pads and registers is given in the interface document. This document gives the function bit-exactly, the units and their pipeline, the memories, clocking and test. The reference model (model/) implements the same arithmetic and generates the testbench's expected values.
+
+Notation
+--------
+
+All arithmetic is on two's-complement integers. ``a >> n`` is an arithmetic shift right (floor division by 2^n). ``rnd(v)`` is floor(v + 1/2) of a real v. ``clamp(v, lo, hi)`` limits v to the range. ``wrap_n(v)`` keeps the n low bits of v as a signed n-bit value.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - clocking and reset
+     - clk_rst
+     - reset synchronizer, init sequencer, PDM and TDM dividers and phase strobes
+   * - PDM capture
+     - pdm_rx
+     - samples each data pad at fixed clk_in phases
+   * - CIC
+     - cic_decim
+     - third-order CIC, decimation 32, eight microphones
+   * - half-band FIR
+     - hb_fir
+     - 31 taps, decimation 2, one shared multiplier, history in FIRH
+   * - sample store
+     - sample_store
+     - sample history ring, hop count, staging of each hop's oldest samples, window read port
+   * - window and FFT
+     - fft_engine
+     - Hann window, 512-point complex FFT in place, real split to bins 1 to 256
+   * - CORDIC
+     - cordic_polar
+     - vectoring, two rotations a cycle, phase and magnitude class
+   * - voice detector
+     - vad
+     - energy and spectral spread of the classes, decision per hop
+   * - phase store
+     - phase_store
+     - phase spectra and staged samples in PH0 and PH1, one 128-bit bin row a cycle
+   * - correlation
+     - corr_engine, corr_lane
+     - pair select and LANES lanes, one pair-bin-lag term per lane per cycle
+   * - plane update
+     - plane_update
+     - smoothing fold into the correlation plane, host read of the plane
+   * - peak search
+     - peak_search
+     - running maximum per pair, results
+   * - registers
+     - regs
+     - configuration, status, results, interrupt, hop latency
+   * - SPI
+     - spi_slave
+     - mode-0 shifter on spi_sck, request and acknowledge toggles into clk_in
+   * - TDM
+     - tdm_tx
+     - eight 32-bit slots at 48 kHz
+   * - JTAG
+     - jtag_tap
+     - 1149.1 controller, IDCODE, BYPASS, SCAN_MODE, MBIST_CTRL, MBIST_STATUS
+   * - memory BIST
+     - mbist_ctrl, mbist_collar
+     - March C- at speed, macros in groups
+   * - wrappers
+     - sram_512x64, sram_256x48, sram_64x64, clock_gate, clock_mux, sync_bit, pad_*
+     - the only places where kit cells and macros are instantiated
+
+LANES, a parameter of ssl_core, is 6 unless the first synthesis sets it otherwise within 4 to 8.
+
+Decimation
+----------
+
+PDM capture
+~~~~~~~~~~~
+
+PDM frame n (n = 0, 1, ... from capture start) holds one bit of every microphone, taken as the interface document states. A bit b gives the input u = 2b - 1 (+1 or -1).
+
+CIC
+~~~
+
+Each microphone has three integrators, I1 += u, I2 += I1, I3 += I2, updated once per PDM frame in that order (I2 takes the new I1, I3 the new I2). All state is wrap_17. After frames 32r + 31 (r = 0, 1, ...) the combs run once: C1 = I3 - D1, D1 = I3; C2 = C1 - D2, D2 = C1; C3 = C2 - D3, D3 = C2, all wrap_17. The CIC output is c[r] = clamp(C3, -32768, 32767). Every state starts at zero at capture start. The gain is 32^3 = 2^15, so a constant density d of ones gives c near 32768 (2d - 1).
+
+Half-band FIR
+~~~~~~~~~~~~~
+
+The FIR runs on c at 96 kHz and keeps every second output. Its 48 kHz output is
+
+    x[n] = clamp((sum over t = 0..30 of h[t] c[2n + 1 - t] + 2^14) >> 15, -32768, 32767)
+
+with c[r] = 0 for r < 0. The coefficients are symmetric, h[t] = h[30 - t], and zero for odd t other than 15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - t
+     - 0
+     - 2
+     - 4
+     - 6
+     - 8
+     - 10
+     - 12
+     - 14
+     - 15
+   * - h[t]
+     - -4
+     - 35
+     - -124
+     - 321
+     - -708
+     - 1441
+     - -3050
+     - 10281
+     - 16384
+
+They sum to 32,768 (unity gain at DC). They are a Kaiser-windowed (beta 7) half-band design rounded to 2^-15. The response is within 0.22 dB up to 19 kHz and at least 32 dB down above 29 kHz.
+
+x[n] of every microphone is sample n. Sample n is complete about 2,560 (n + 1) cycles after capture start plus the pipeline's latency, which is below 1,000 cycles.
+
+Sample history and hops
+-----------------------
+
+Sample n of microphone m is written into macro SH(m / 2), word 256 (m mod 2) + ((n / 4) mod 256), bits 16 (n mod 4) to 16 (n mod 4) + 15, by a masked write. The ring holds 1,024 samples a microphone. It is zero after the init sequence.
+
+Hop h ends in the cycle in which sample 256h + 255 of microphone 7 is written. Its window holds samples w0 + t, t = 0 to 1,023, with w0 = 256h - 768. Samples before capture start read as zero, which the cleared ring gives.
+
+When a hop ends with CTRL.RUN set, the sample store copies the 32 oldest window samples of every microphone (t = 0 to 31) into the half of the phase store that this hop does not write: rows 256 (1 - h mod 2) + t, field m. This takes about 130 cycles. The window then reads t = 0 to 31 from these rows and t = 32 to 1,023 from the ring. The copy is needed because every new sample overwrites the oldest of the window, and the last microphone's window is read up to about 50,000 cycles after the hop ends, when up to 20 of those oldest samples are gone. It holds while the last window read ends within 32 x 2,560 = 81,920 cycles. The staged half is free, because the previous hop's search ends long before.
+
+Transform
+---------
+
+Window
+~~~~~~
+
+A quarter-wave table gives Q(j) = rnd(32767 cos(2 pi j / 1024)) for j = 0 to 256. For any j, cos1024(j) is taken with j mod 1024 = i as Q(i) for i up to 256, -Q(512 - i) for i up to 512, -Q(i - 512) for i up to 768, and Q(1024 - i) above. sin1024(j) = cos1024(j - 256).
+
+The Hann window is w[t] = (32767 - cos1024(t)) >> 1, and the windowed sample is y[t] = (x[w0 + t] w[t] + 2^14) >> 15.
+
+FFT
+~~~
+
+The real 1,024-point transform is computed as a 512-point complex one. The input z[k] = 128 y[2k] + j 128 y[2k + 1], k = 0 to 511, is loaded in bit-reversed order (9-bit reversal). Nine radix-2 decimation-in-time stages follow, s = 0 to 8, span 2^s. Butterfly pairs are (a, b) at positions i and i + 2^s for every i whose bit s is 0. Its twiddle is W = C - jS with C = cos1024(2 e), S = sin1024(2 e), e = (i mod 2^s) 2^(8 - s). With T = b W computed in full precision,
+
+    Tr = br C + bi S,  Ti = bi C - br S
+    a' = ((a << 15) + T + 2^15) >> 16,  b' = ((a << 15) - T + 2^15) >> 16
+
+for real and imaginary parts alike. Each stage therefore scales by one half with rounding. The input is at most 2^22 in each part and its magnitude at most 2^22.5, and the half-scaled butterfly never increases the largest magnitude, so no part of any stage exceeds the 24-bit store. A windowed full-scale tone therefore transforms without overflow (design review R9).
+
+After stage 8, Z[k] holds the transform in natural order, scaled by 1/512.
+
+Real split
+~~~~~~~~~~
+
+For each bin k = 1 to 256, with P = Z[k] and R = Z[(512 - k) mod 512]:
+
+    Er = Pr + Rr,  Ei = Pi - Ri,  Dr = Pr - Rr,  Di = Pi + Ri
+    C = cos1024(k),  S = sin1024(k)
+    Xr = ((Er << 15) + C Di - S Dr + 2^15) >> 16
+    Xi = ((Ei << 15) - C Dr - S Di + 2^15) >> 16
+
+X[k] is the real transform of y scaled by 128 / 1024 = 1/8. Xr and Xi fit in 25 bits.
+
+Polar conversion
+~~~~~~~~~~~~~~~~
+
+The CORDIC works on x0 = Xr, y0 = Xi in 27-bit registers. If x0 < 0, the vector is turned by half a turn (x = -x0, y = -y0, z = 32768), else z = 0; z counts 65,536 to the turn. Fourteen rotations follow, i = 0 to 13, two a cycle: if y >= 0, then x' = x + (y >> i), y' = y - (x >> i), z' = z + A[i]; else x' = x - (y >> i), y' = y + (x >> i), z' = z - A[i]. The second rotation of a cycle uses the first one's results. A[i] = rnd(65536 atan(2^-i) / (2 pi)):
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+   * - A[i]
+     - 8192
+     - 4836
+     - 2555
+     - 1297
+     - 651
+     - 326
+     - 163
+     - 81
+     - 41
+     - 20
+     - 10
+     - 5
+     - 3
+     - 1
+
+The phase is phi = ((z + 8) >> 4) mod 4096, in units of 2 pi / 4096. The magnitude r = x after the last rotation (about 1.647 |X|) gives the class: 0 for r < 1,024, else min(15, floor(log2 r) - 9).
+
+Voice detector
+--------------
+
+For each microphone m of a hop, the detector sums the classes of bins 1 to 256 (E_m) and takes their maximum (M_m). The hop's energy is E = sum of E_m and its spectral spread F = sum of (256 M_m - E_m), over the eight microphones; both lie between 0 and 30,720. A flat spectrum gives a small spread and a voiced, harmonic one a large spread. The detector fires when VAD_FORCE is set, or when E >= VAD_ENERGY_TH and F >= VAD_SPREAD_TH.
+
+Phase store
+-----------
+
+PH0 holds microphones 0 to 3 and PH1 microphones 4 to 7, side by side, so that row r of both is one 128-bit bin row. Field m of a row is bits 16 (m mod 4) to 16 (m mod 4) + 15 of the microphone's macro: the class in bits 15 to 12 and phi in bits 11 to 0. Hop h writes bin k of microphone m into row 256 (h mod 2) + k - 1. Staged samples use rows 256 (1 - h mod 2) to that plus 31, with the sample's 16 bits in the field.
+
+Correlation
+-----------
+
+Pairs are numbered p = 0 to 27 in the order (0,1), (0,2), ..., (0,7), (1,2), ..., (6,7), with i < j. Lag index l = 0 to 255 stands for tau = (l - 128) / 8 samples. At bin k its phase is theta(k, l) = k (l - 128) mod 8192, in units of 2 pi / 8192, which a lane keeps in a 13-bit accumulator stepped by l - 128 each bin from 0 before bin 1.
+
+The term of pair p, bin k and lag l uses d = (2 phi_i - 2 phi_j - theta) mod 8192 and a 256-entry cosine table COS8[q] = rnd(127 cos(2 pi q / 256)):
+
+    term = COS8[((d + 16) >> 5) mod 256]
+
+The correlation of pair p at lag l is C(p, l) = sum of term over k = 1 to 256, between -32,512 and 32,512. It is the sum of equation (8) of the reference with N = 1,024, N/4 = 256 bins, and beta = 8 tau.
+
+The search runs in the order pair, lag group of LANES lags, bin. Group g holds lags g LANES to g LANES + LANES - 1, and there are ceil(256 / LANES) groups. Each cycle one bin row is read, the pair select picks phi_i and phi_j, and every lane adds its term. A search takes 28 x ceil(256 / LANES) x 256 cycles (308,224 at six lanes) plus the pipeline's fill. Where LANES does not divide 256 (5, 6, 7), the last group's upper lanes would compute lags 256 and above. Each lane carries a valid bit, set only for a lag below 256, that gates its fold write and its peak compare, so that no lag outside the grid reaches the plane or the results (design review R2).
+
+Fold and peak
+-------------
+
+The correlation plane P(p, l) is 16-bit signed and zero after the init sequence. When the detector fires, each C(p, l) is folded in as
+
+    P'(p, l) = P(p, l) + ((C(p, l) - P(p, l)) >> s)
+
+with s = CTRL.SMOOTH sampled at the decision. P' lies between P and C, so it fits 16 bits. Pair p lives in macro PL(p / 8), word 64 (p mod 8) + l / 4, bits 16 (l mod 4) to 16 (l mod 4) + 15, written by a masked read-modify-write.
+
+The peak of pair p is the lag with the largest P' over l = 0 to 255; of equal values the lowest lag wins. Its lag and P' are the pair's results. When the detector does not fire, the plane and the peaks are unchanged.
+
+Hop schedule
+------------
+
+Cycles count from the hop's end. Figures are for LANES = 6 and are the plan's estimates until the bench measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Ends near
+   * - stage the oldest 32 samples of each microphone
+     - 130
+     - 130
+   * - window, FFT, split and CORDIC, eight microphones in turn
+     - 8 x 7,000
+     - 56,000
+   * - detector decision
+     - 100
+     - 56,100
+   * - search, with fold and running peak overlapped
+     - 308,224
+     - 364,400
+   * - results and interrupt
+     - 50
+     - 364,500
+
+The deadline is 600,000 cycles. At LANES = 4 the search ends near 515,000 and at 8 near 286,000, so the whole accepted range meets it. The hop period is 655,360 cycles, so a hop is always reported before the next one ends.
+
+Memories
+--------
+
+All 13 macros are the kit's single-port macros with BIST ports, each behind a wrapper that registers the read data in the first flip-flop at the macro's pins and holds the memory's BIST collar. A read presented in cycle t returns its data in cycle t + 2. A_DLY is tied to 1. The write mask A_BM selects bits (1 writes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Macro
+     - Content
+   * - SH0 to SH3
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - sample history, two microphones a macro, four samples a word
+   * - FFT0, FFT1
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - one 512-point complex transform, 24-bit real part in bits 47 to 24, imaginary in 23 to 0; point k is in FFT(parity of k's bits), word k >> 1, so the two points of every butterfly lie in different macros
+   * - FIRH
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - FIR history, 32 CIC outputs a microphone, four a word, word 8m + ((r / 4) mod 8)
+   * - PH0, PH1
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - phase spectra of two hops and staged samples
+   * - PL0 to PL3
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - correlation plane, 28 pairs x 256 lags x 16 bits, eight pairs a macro
+
+The init sequence writes zero to every word of SH0 to SH3, FIRH and PL0 to PL3 in 512 cycles (FIRH on its 64 words), after rst_n and after every memory BIST.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Registers
+   * - clk_in
+     - pad clk_in
+     - 8.138 ns (40 ns in scan shift)
+     - all datapath, registers, BIST; SPI flip-flops in test mode
+   * - pdm_clk0, pdm_clk1
+     - clk_in / 40, forwarded from one divider flip-flop
+     - 325.52 ns
+     - none inside; the board's microphones
+   * - tdm_bclk
+     - clk_in / 10, forwarded
+     - 81.38 ns
+     - none inside; the host
+   * - spi_sck
+     - pad spi_sck
+     - 50 ns
+     - SPI shifter, through a clock mux that selects clk_in in test mode
+   * - jtag_tck
+     - pad jtag_tck
+     - 50 ns
+     - TAP
+
+The PDM and TDM units run on clk_in and get the divided clocks' phases as one-cycle strobes from clk_rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Scheme
+   * - rst_n
+     - pad, clk_in
+     - two-flop reset synchronizer, asynchronous assertion, synchronous release; bypassed in test mode
+   * - SPI request
+     - spi_sck, clk_in
+     - request toggle through a two-flop synchronizer; address, direction and data held stable from the toggle until the next request
+   * - SPI acknowledge
+     - clk_in, spi_sck
+     - acknowledge toggle through a two-flop synchronizer; read data held stable and loaded only after the synchronized acknowledge
+   * - spi_cs_n seen high
+     - pad, clk_in
+     - two-flop synchronizer
+   * - MBIST run
+     - jtag_tck, clk_in
+     - static level through a two-flop synchronizer; the select bits are held while it is high
+   * - MBIST done and fail
+     - clk_in, jtag_tck
+     - done through a two-flop synchronizer; fail bits captured only while the synchronized done is high
+   * - test mode
+     - jtag_tck, all
+     - static, straight from the TAP's instruction flip-flop, which does not move during scan shift or capture; never through a synchronizer on a scan chain (design review R3)
+
+Clock gates (the kit's latch gate with a test enable, behind clock_gate) stop the FFT engine, the CORDIC, the lanes and the BIST controller while they are idle. Their test enable is scan_en.
+
+Test
+----
+
+All clk_in and SPI flip-flops are on six balanced scan chains between scan_in[5:0] and scan_out[5:0]; the TAP's flip-flops are not. Flip-flops are replaced by scan flip-flops after the floorplan and stitched by location after global placement. No chain ends on a synchronizer's first stage. Negative-edge flip-flops sit at the start of their chain or behind a lockup latch.
+
+Memory BIST runs March C- at 122.88 MHz through the macros' BIST ports. The controller broadcasts address, pattern bit and control through pipeline registers to a collar in every memory wrapper, which compares the registered read data and keeps a sticky fail flag. A_BIST_BM is tied to all ones, and each collar fans one pattern bit out to the data inputs, so hold delay is added once ahead of the fan-out. The macros are tested in seven groups of at most two 512x64 macros, so that the SRAM power stays within the search's, for which the grid is sized (design review R7). From the kit's Liberty access energies, two 512x64 macros accessed every cycle draw about 18 mW, against about 17 mW for the two phase macros read every cycle during the search; all 13 at once would draw about 108 mW. One pass of March C- is 10 accesses a word, so the groups take 5 x 5,120 + 2,560 + 640 = 28,800 cycles plus about 1,000 of overhead, about 0.24 ms.

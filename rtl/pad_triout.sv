@@ -1,0 +1,13 @@
+module pad_triout (
+  inout  wire pad,
+  input  wire core,
+  input  wire enable
+);
+
+  sg13g2_IOPadTriOut16mA u_cell (
+    .pad(pad),
+    .c2p(core),
+    .c2p_en(enable)
+  );
+
+endmodule
