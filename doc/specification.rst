@@ -153,7 +153,7 @@ The real 1,024-point transform is computed as a 512-point complex one. The input
     Tr = br C + bi S,  Ti = bi C - br S
     a' = ((a << 15) + T + 2^15) >> 16,  b' = ((a << 15) - T + 2^15) >> 16
 
-for real and imaginary parts alike. Each stage therefore scales by one half with rounding. The input is at most 2^22 in each part and its magnitude at most 2^22.5, and the half-scaled butterfly never increases the largest magnitude, so no part of any stage exceeds the 24-bit store. A windowed full-scale tone therefore transforms without overflow (design review R9).
+for real and imaginary parts alike. Each stage therefore scales by one half with rounding. The input is at most 128 x 32,767 = 4,194,176 in each part and its magnitude at most 2^22.5, and the half-scaled butterfly never increases the largest magnitude, so no part of any stage exceeds the 24-bit store. A windowed full-scale tone therefore transforms without overflow (design review R9).
 
 After stage 8, Z[k] holds the transform in natural order, scaled by 1/512.
 
@@ -167,7 +167,7 @@ For each bin k = 1 to 256, with P = Z[k] and R = Z[(512 - k) mod 512]:
     Xr = ((Er << 15) + C Di - S Dr + 2^15) >> 16
     Xi = ((Ei << 15) - C Dr - S Di + 2^15) >> 16
 
-X[k] is the real transform of y scaled by 128 / 1024 = 1/8. Xr and Xi fit in 25 bits.
+X[k] is the real transform of y scaled by 128 / 512 = 1/4. Xr and Xi fit in 25 bits.
 
 Polar conversion
 ~~~~~~~~~~~~~~~~
