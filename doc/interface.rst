@@ -263,7 +263,7 @@ STATUS fields: HOP_DONE is set when a processed hop is reported. VAD is the last
 
 A hop's results (PEAK_LAG, PEAK_HEIGHT, VAD_ENERGY, VAD_SPREAD, STATUS.VAD, HOP_LATENCY) are all updated in the same cycle, the cycle in which HOP_DONE is set. When the detector does not fire, the plane is left unchanged, PEAK_LAG and PEAK_HEIGHT keep their previous values, and the other results are updated.
 
-PLANE_DATA reads the plane as last folded. A read that meets a fold of the same word returns the value either before or after that fold; the order is free. The pair index selects the pair in the order (0,1), (0,2), ..., (0,7), (1,2), ..., (6,7). Lag index l stands for a delay of (l - 128) / 8 samples of microphone j relative to microphone i.
+PLANE_DATA reads the plane as last folded. A read that meets a fold of the same word returns the value either before or after that fold; the order is free. During the init sequence and memory BIST it reads zero. The pair index selects the pair in the order (0,1), (0,2), ..., (0,7), (1,2), ..., (6,7). Lag index l stands for a delay of (l - 128) / 8 samples of microphone j relative to microphone i.
 
 Hop timing
 ----------
