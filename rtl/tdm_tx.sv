@@ -1,0 +1,91 @@
+module tdm_tx (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         capture_run,
+  input  wire         bist_active,
+  input  wire         tdm_en,
+  input  wire         tdm_launch,
+  input  wire  [15:0] sample_data,
+  input  wire  [2:0]  sample_mic,
+  input  wire         sample_valid,
+  output logic        tdm_bclk_enable,
+  output logic        tdm_fsync,
+  output logic        tdm_sdata
+);
+
+  logic [15:0]  latest_q [8];
+  logic [127:0] frame_q;
+  logic [7:0]   bit_q;
+  logic         frame_end_q;
+
+  wire active = capture_run && !bist_active;
+
+  // latest sample of each microphone
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int m = 0; m < 8; m++) begin
+        latest_q[m] <= '0;
+      end
+    end else if (!active) begin
+      for (int m = 0; m < 8; m++) begin
+        latest_q[m] <= '0;
+      end
+    end else if (sample_valid) begin
+      latest_q[sample_mic] <= sample_data;
+    end
+  end
+
+  // frame shift register, loaded at the last bit of the frame before
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bit_q <= '0;
+      frame_end_q <= 1'b0;
+      frame_q <= '0;
+    end else if (!active) begin
+      bit_q <= '0;
+      frame_end_q <= 1'b0;
+      frame_q <= '0;
+    end else if (tdm_launch) begin
+      bit_q <= bit_q + 8'd1;
+      frame_end_q <= bit_q == 8'd254;
+      if (frame_end_q) begin
+        for (int m = 0; m < 8; m++) begin
+          frame_q[127 - 16 * m -: 16] <= latest_q[m];
+        end
+      end else if (!bit_q[4]) begin
+        frame_q <= {frame_q[126:0], 1'b0};
+      end
+    end
+  end
+
+  // output enable
+  // the bit clock may only start at a frame boundary, so the enable is
+  // armed at the last launch of a frame, while tdm_bclk is low, and is
+  // held armed before capture so that frame 0 goes out
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tdm_bclk_enable <= 1'b0;
+    end else if (!tdm_en) begin
+      tdm_bclk_enable <= 1'b0;
+    end else if (!active) begin
+      tdm_bclk_enable <= 1'b1;
+    end else if (tdm_launch && frame_end_q) begin
+      tdm_bclk_enable <= 1'b1;
+    end
+  end
+
+  // fsync and data
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tdm_fsync <= 1'b0;
+      tdm_sdata <= 1'b0;
+    end else if (!tdm_en || !active) begin
+      tdm_fsync <= 1'b0;
+      tdm_sdata <= 1'b0;
+    end else if (tdm_launch) begin
+      tdm_fsync <= tdm_bclk_enable && bit_q == 8'd0;
+      tdm_sdata <= tdm_bclk_enable && !bit_q[4] && frame_q[127];
+    end
+  end
+
+endmodule
