@@ -1,5 +1,5 @@
 module pad_in (
-  inout  wire pad,
+  input  wire pad,
   output wire core
 );
 

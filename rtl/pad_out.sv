@@ -1,5 +1,5 @@
 module pad_out (
-  inout  wire pad,
+  output wire pad,
   input  wire core
 );
 

@@ -1,5 +1,5 @@
 module pad_triout (
-  inout  wire pad,
+  output wire pad,
   input  wire core,
   input  wire enable
 );

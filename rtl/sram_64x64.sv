@@ -1,0 +1,82 @@
+module sram_64x64 (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        enable,
+  input  wire        write,
+  input  wire [5:0]  addr,
+  input  wire [63:0] wdata,
+  input  wire [63:0] wmask,
+  output logic [63:0] rdata,
+  input  wire        bist_mode,
+  input  wire        bist_select,
+  input  wire        bist_write,
+  input  wire        bist_read,
+  input  wire [5:0]  bist_addr,
+  input  wire        bist_data,
+  input  wire        bist_check,
+  input  wire        bist_expect,
+  input  wire        bist_clear,
+  output wire        bist_fail
+);
+
+  wire [63:0] macro_dout;
+  wire        bist_enable;
+  wire        bist_write_q;
+  wire        bist_read_q;
+  wire [5:0]  bist_addr_q;
+  wire        bist_data_q;
+
+  RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(enable),
+    .A_WEN(write),
+    .A_REN(~write),
+    .A_ADDR(addr),
+    .A_DIN(wdata),
+    .A_DLY(1'b1),
+    .A_DOUT(macro_dout),
+    .A_BM(wmask),
+    .A_BIST_CLK(clk),
+    .A_BIST_EN(bist_mode),
+    .A_BIST_MEN(bist_enable),
+    .A_BIST_WEN(bist_write_q),
+    .A_BIST_REN(bist_read_q),
+    .A_BIST_ADDR(bist_addr_q),
+    .A_BIST_DIN({64{bist_data_q}}),
+    .A_BIST_BM({64{1'b1}})
+  );
+
+  // read data register at the macro pins
+  // it loads every cycle with no enable in front, which is safe because the macro holds A_DOUT until its next read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= '0;
+    end else begin
+      rdata <= macro_dout;
+    end
+  end
+
+  mbist_collar #(
+    .WIDTH(64),
+    .ADDR_BITS(6)
+  ) u_collar (
+    .clk(clk),
+    .rst_n(rst_n),
+    .bist_select(bist_select),
+    .bist_write(bist_write),
+    .bist_read(bist_read),
+    .bist_addr(bist_addr),
+    .bist_data(bist_data),
+    .bist_check(bist_check),
+    .bist_expect(bist_expect),
+    .bist_clear(bist_clear),
+    .read_data(rdata),
+    .macro_enable(bist_enable),
+    .macro_write(bist_write_q),
+    .macro_read(bist_read_q),
+    .macro_addr(bist_addr_q),
+    .macro_data(bist_data_q),
+    .bist_fail(bist_fail)
+  );
+
+endmodule
