@@ -34,6 +34,7 @@ module fft_engine (
     DRAIN,
     STAGE,
     SPLIT,
+    GAP,
     FLUSH
   } state_t;
 
@@ -144,11 +145,22 @@ module fft_engine (
             if (mic_q == 3'd7) begin
               state_q <= FLUSH;
             end else begin
-              state_q <= LOAD;
+              state_q <= GAP;
               count_q <= '0;
-              stage_q <= '0;
-              mic_q <= mic_q + 3'd1;
             end
+          end
+        end
+        // the next window reads staged rows of the phase store, which the cordic still writes for a few
+        // cycles after the last bin, so the load waits until the split and the cordic have drained
+        GAP: begin
+          if (!pipeline_busy) begin
+            count_q <= count_q + 10'd1;
+          end
+          if (count_q == 10'd15) begin
+            state_q <= LOAD;
+            count_q <= '0;
+            stage_q <= '0;
+            mic_q <= mic_q + 3'd1;
           end
         end
         FLUSH: begin
