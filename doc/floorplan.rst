@@ -1,0 +1,251 @@
+Floorplan
+=========
+
+ssl_chip is a square die with the kit's pad ring and an L-shaped core. The north-east corner of the core, 35% of its width by 35% of its height, is kept empty for the next revision's microphone-bias regulator, and the analog pads stand beside it. The floorplan and the power grid are built by flow/floorplan.tcl (with flow/macros.tcl) and flow/pdn.tcl from the settings in flow/settings.tcl. checks/floorplan_check.py holds a placed or routed layout to the same settings.
+
+Coordinates are in um. Core coordinates count from the core's lower-left corner, die coordinates from the die's.
+
+Outline
+-------
+
+The pad ring sets the margins. The seal ring takes 70 um at the die's edge and the bond pads the next 70 um, so the pad rows start 140 um in. The pads are 180 um deep, and the corner cells are 180 um square, so the first pad of every edge starts 320 um from the die's edge. The core ring needs 40 um between the pads' inner edge and the core, which puts the core's lower edge at 362.88 um, the first row boundary past 360 um.
+
+The east edge sets the height. Its 20 pads below the notch are 1,600 um long, and the VDD and VSS pads among them keep a 1 um filler to each neighbour, which adds 3 um. They end 320 + 1,603 = 1,923 um above the die's south edge, so the notch's lower edge must lie at least 1,923 - 362.88 = 1,560.1 um above the core's. With the notch taking 35% of the height, the core is at least 1,560.1 / 0.65 = 2,400 um tall.
+
+Utilization sets the width. The 13 macros cover 1,693,213 um2 (below), and about 750,000 um2 of standard cells are expected once scan, the clock tree and repair are in. At 52% the L covers (750,000 + 1,693,213) / 0.52 = 4.70 mm2, and its bounding box, 1 / (1 - 0.35 x 0.35) times larger, 5.36 mm2. The first outline rounds the height up to 2,420 um, which leaves 12 um to spare on the east edge, and so the width is about 2,210 um.
+
+.. list-table:: Outline on the site and row grid
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 3,143 x 3,143 um
+   * - core
+     - 2,209.92 x 2,419.20 um (4,604 sites of 0.48 um by 640 rows of 3.78 um) at (466.56, 362.88)
+   * - notch
+     - from (1,436.16, 1,572.48) in the core to the core's corner, 35.0% of each side
+   * - L
+     - 4,691,080 um2
+   * - utilization over the L
+     - 52.1% with 750,000 um2 of standard cells
+
+The die's side is the core's height plus both margins, rounded up to a whole um. The core is centred across the die unless the south pads need it further west (below). At the first synthesis, core_width and core_height are left empty: the script then takes the synthesized cell area times 1.20 for scan, the clock tree and repair, finds the height from the east edge and the width from 52% over the L, and prints the derivation. It stops if the east pads below the notch would reach past the notch's lower edge.
+
+Notch
+-----
+
+No row, cell, supply wire or signal wire lies in the notch. The rows that reach into it are cut at its west edge, a hard placement blockage covers it, and routing blockages on every layer from Metal1 to TopMetal2 cover it and run on to the pads' inner edge on the north and east. The extension keeps the core ring and all routes out of the strip between the notch and the analog pads beside it, which the regulator will need.
+
+Pads
+----
+
+Each edge's pads are spread evenly over their run. A supply pad keeps at least a 1 um filler to each neighbour, since some of the kit's supply pads break its rules where they abut another pad, and every other gap is filled with the kit's I/O fillers. The south run starts east of the FIR history macro, the east and north runs are split at the notch's edges, and every other run spans the whole edge between the corner cells. A bond pad (bondpad_70x70) stands outside each pad over its pad pin and carries the port. The pads' core rails join VDD and VSS, and their IOVDD and IOVSS rails are joined by abutment all round the ring.
+
+.. list-table:: Pad order, south to north on the west and east edges, west to east on the south and north edges
+   :header-rows: 1
+
+   * - Edge
+     - Pads
+   * - west
+     - vdd_w0, vss_w0, iovdd_w0, pdm_data_0, pdm_clk0, pdm_data_1, pdm_data_2, pdm_clk1, pdm_data_3, iovss_w0, vss_w1, vdd_w1
+   * - south, east of FIRH
+     - iovss_s0, tdm_bclk, tdm_fsync, tdm_sdata, iovdd_s0, vdd_s0, vss_s0, clk_in, rst_n, vss_s1, vdd_s1, irq, spi_sck, spi_cs_n, spi_mosi, spi_miso, iovdd_s1, iovss_s1
+   * - east, below the notch
+     - jtag_tck, jtag_tms, jtag_tdi, jtag_tdo, jtag_trst_n, scan_en, scan_in_0 to scan_in_5, vdd_e0, vss_e0, scan_out_0 to scan_out_5
+   * - east, beside the notch
+     - iovdd_e0, ana_0, ana_1, ana_2, ana_3, iovss_e0
+   * - north, outside the notch
+     - iovdd_n0, iovss_n0, vdd_n0, vss_n0, iovdd_n1, iovss_n1
+   * - north, beside the notch
+     - ana_4, ana_5, ana_6, ana_7
+
+Names are those of the pad instances, u_pad_NAME. Each PDM clock sits between the data pads of its four microphones. clk_in enters between the two core supply pairs of the south edge, away from the switching outputs, and the TAP and scan ports face the east end of the core, where the TAP and the BIST controller are placed.
+
+Macros
+------
+
+Every SRAM has all its signal pins on the lower long edge of its view, so the edge that a macro faces sets its orientation: R0 faces south, MX north and R90 east. The positions below are derived from the outline by the script, each on the site and row grid except the second macro of a back-to-back pair, which abuts the first.
+
+.. list-table:: Macro placement on the first outline, lower-left corners in core coordinates
+   :header-rows: 1
+
+   * - Macro
+     - View
+     - Position
+     - Faces
+     - Rule
+   * - FIRH
+     - 64x64
+     - (0, 0)
+     - north
+     - core corner, under the FIR
+   * - SH0, SH1
+     - 512x64, upright
+     - (0, 272.16), (0, 1,360.80)
+     - east
+     - west edge; the 304 um gap between them is centred on the PDM pads
+   * - SH2
+     - 512x64
+     - (0, 2,226.42)
+     - south
+     - north edge, west corner
+   * - FFT0
+     - 256x48
+     - (837.60, 2,298.24)
+     - south
+     - north edge, 2 um west of the notch
+   * - FFT1
+     - 256x48
+     - (837.60, 1,897.56)
+     - north
+     - 282 um below FFT0 on the row grid, for the butterfly between them
+   * - SH3
+     - 512x64
+     - (649.44, 1,706.22)
+     - south
+     - back to back under FFT1, within a site of its east edge
+   * - PH0, PH1
+     - 512x64
+     - (600.48, 1,375.92), (1,425.12, 1,375.92)
+     - south
+     - end to end under the notch's lower edge, PH1 at the core's east edge, 40 um between them
+   * - PL1, PL3
+     - 512x64
+     - (600.48, 782.46), (1,425.12, 782.46)
+     - north
+     - under PH0 and PH1 across the 400 um lane channel
+   * - PL0, PL2
+     - 512x64
+     - (600.48, 591.12), (1,425.12, 591.12)
+     - south
+     - back to back under PL1 and PL3
+
+The macros cover 10 x 150,102 + 2 x 70,851 + 50,489 = 1,693,213 um2. The lane channel runs from y 973.8 to 1,375.9, and the south strip below PL0 and PL2 is 591 um tall. The notch clearance is 2 um, so that no sliver of rows is left between a macro's halo and the notch, where the ring's inner corner could not reach it.
+
+The script stops, before any database is written, when a view has a signal pin off its lower long edge, when two macros overlap, when a channel between macros is under 40 um, when two macros abut without facing away from each other, when a macro leaves the core or enters the notch, when a macro lies off the manufacturing grid, or when a pin edge lies on the core's edge. Rows are cut 10 um round every macro.
+
+Routing layers
+--------------
+
+Signals route on Metal2 to Metal5. Metal1 carries the cells' rails and pin access, and TopMetal1 and TopMetal2 carry only the power grid. Tracks on Metal1 to Metal5 run at the site width (0.48 um) across and at a ninth of the row height (0.42 um) along the rows, on the cells' own grid.
+
+Power grid
+----------
+
+The core has one supply, VDD at 1.2 V with VSS, and the SRAMs' VDDARRAY! is tied to VDD. The grid consists of:
+
+- a core ring on TopMetal1 and TopMetal2, 10 um wide, 5 um apart and 4 um from the core, with VSS inside and VDD outside. The spacing keeps to the 5 um that the kit asks between wide TopMetal2 lines. The routing blockage over the notch cuts the ring there, and a 10 um pair on each of the notch's inner edges (TopMetal1 on the west edge, TopMetal2 on the south edge) closes the ring along the L and runs across the core to the far ring.
+- straps of 4 um on TopMetal1 and TopMetal2, a VSS and VDD pair every 80 um, over the whole L. Their offset keeps them clear of the notch pairs, and each pair continues their alternation of nets, because the rows in the 40 um channel between PH0 and PH1, under the TopMetal1 pair, see no other strap.
+- Metal1 rails on the rows, joined to TopMetal1 by via stacks two cuts wide, so that they block as few Metal2 to Metal5 tracks as possible.
+- for every SRAM lying flat, Metal5 straps of 2 um, a pair every 40 um, across its Metal4 supply pins and up to the TopMetal1 straps. For SH0 and SH1, which stand upright with their Metal4 pins running east to west, TopMetal1 straps of the same size cross the pins directly and join TopMetal2. The strap offset of every view and orientation is chosen from the view's pins so that a VDD strap crosses both the peripheral VDD! pins and the array VDDARRAY! pins, and a VSS strap the VSS! pins.
+- pad connections. Each of the 12 core supply pads joins its own ring with three or four wires of 10 um, and no via lies inside a pad. A VDD pad's wires leave its TopMetal2 pin for the outer VDD ring. A VSS pad's wires leave its inner TopMetal1 rail for the inner VSS ring; on the west and east edges, where the VDD ring runs on TopMetal1, they step up to TopMetal2 just past the pad's edge to cross it. The signal pads' core rails are fed by abutment from the supply pads.
+
+The stage stops unless check_power_grid finds VDD and VSS connected and every SRAM supply pin carries vias up from Metal4.
+
+Current density
+~~~~~~~~~~~~~~~
+
+The peak core power is 60 to 100 mW at 1.2 V. The grid is sized for 1.25 times the upper figure, 125 mW, which is 104 mA in VDD and in VSS, and every wire and via is held under 60% of the technology view's DC limit. Six pads carry each rail, 17 mA each on average; each pad connection is sized for twice that, 35 mA, since the pads nearest the densest logic carry more.
+
+.. list-table:: Limits and sizes at 104 mA
+   :header-rows: 1
+
+   * - Element
+     - DC limit
+     - 60%
+     - Current
+     - Size needed
+     - Size used
+   * - pad connection, TopMetal2
+     - 16 mA/um
+     - 9.6 mA/um
+     - 35 mA
+     - 3.6 um
+     - 30 to 40 um
+   * - pad connection, TopMetal1
+     - 15 mA/um
+     - 9.0 mA/um
+     - 35 mA
+     - 3.9 um
+     - 30 to 40 um
+   * - ring, TopMetal1 and TopMetal2
+     - 15 and 16 mA/um
+     - 9.0 mA/um
+     - 70 mA, two pads' worth
+     - 7.8 um
+     - 10 um
+   * - notch pairs, TopMetal1 and TopMetal2
+     - 15 and 16 mA/um
+     - 9.0 mA/um
+     - 70 mA, the north or east pads round the corner
+     - 7.8 um
+     - 10 um
+   * - ring joint or pad wire via, TopVia2
+     - 10 mA/cut
+     - 6 mA/cut
+     - 70 mA at a ring joint, 12 mA on a pad wire
+     - 12 cuts
+     - 25 cuts
+   * - core strap, TopMetal1 or TopMetal2
+     - 15 mA/um
+     - 9.0 mA/um
+     - 10 mA
+     - 1.1 um
+     - 4 um
+   * - SRAM strap, Metal5
+     - 2 mA/um
+     - 1.2 mA/um
+     - 1.2 mA
+     - 1.0 um
+     - 2 um
+   * - SRAM pin vias, Via4
+     - 0.4 mA/cut
+     - 0.24 mA/cut
+     - 9.4 mA a macro
+     - 40 cuts
+     - over 1,400 cuts
+   * - rail via stack, Via1 to Via4
+     - 0.4 mA/cut
+     - 0.24 mA/cut
+     - 0.007 mA
+     - 1 cut
+     - 2 cuts
+   * - rail, Metal1
+     - 1 mA/um
+     - 0.6 mA/um
+     - 0.007 mA
+     - 0.01 um
+     - 0.44 um
+
+The core draws 104 mA over 4.69 mm2, 22 mA/mm2 on average. A core strap collects a strip 80 um wide and 2,420 um long, 4.3 mA, plus up to 1.2 mA from each SRAM that it crosses, and is fed from both ends and from every strap that crosses it, so 10 mA bounds it. An SRAM takes up to 9.4 mA (9 mW of a phase macro read every cycle, times 1.25), spread over five or more VDD straps and nine TopMetal1 crossings each. A rail via stack feeds 80 um of rail on rows 3.78 um tall, 0.007 mA. The ring and the notch pairs are the only elements that current density sizes; everywhere else the widths come from static IR drop, which the sign-off run measures against 2% per rail.
+
+Checks
+------
+
+checks/floorplan_check.py reads a DEF with the views named in flow/settings.tcl and prints one line for each item. It exits with 1 on any miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Passes when
+   * - outline
+     - the die is square and the core stands at least the pad ring and the core ring's band inside it
+   * - utilization
+     - cells and macros cover 52% of the L, within 5 points; fill and decap cells are not counted
+   * - notch
+     - no row, cell, supply wire or via, or signal wire or via lies in the notch or between it and the pads, and every cell is placed
+   * - pads
+     - every pad lies on its planned edge in the planned order, the east and north pads on their side of the notch, the south pads east of FIRH, every supply pad with a filler to each neighbour, and every pad with a bond pad
+   * - macros
+     - every macro in the layout is in the table, inside the core, and its pin edge faces as planned, as read from its view
+   * - routing layers
+     - the flow's signal layers end at or below the top layer of the specification's limits (Metal5), and no signal wire or via lies above it
+   * - scan chains
+     - once the layout holds scan flops, six chains run from scan_in[i] to scan_out[i] through buffers and lockup latches, every scan flop lies on one chain, and the chains differ by one flop at most
+
+Stages
+------
+
+make floorplan and make pdn run the two stages into build/pnr/. Each saves its database and a DEF (1_floorplan and 2_pdn) with a log, starts from the database of the stage before, and is redone only when the sums of its inputs change: the netlist or the previous database, its scripts, the settings, the views and the router's version. make floorplan_check runs the check on FLOORPLAN_CHECK_DEF, the placed layout by default.
