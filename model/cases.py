@@ -188,6 +188,9 @@ def readme(built_cases):
 
 
 def main():
+    global CASES_DIR
+    if len(sys.argv) > 1:
+        CASES_DIR = sys.argv[1]
     os.makedirs(CASES_DIR, exist_ok=True)
     built_cases = [build(case) for case in CASES]
     for built in built_cases:
