@@ -4,7 +4,7 @@ include flow/Makefile.flow
 SIGNOFF_CONFIG := signoff/ssl_chip.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci model_test cases cases_check function early signoff
+.PHONY: all ci model_test cases cases_check function early signoff unit_corr
 
 all: place
 
@@ -29,8 +29,25 @@ early: $(PNR_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_DIR)/3_place.def --out build/signoff/early
 
 # what every landing must pass
-ci: tools_check model_test cases_check function place equivalence early floorplan_check
+ci: tools_check model_test cases_check unit_corr function place equivalence early floorplan_check
 
 # the whole sign-off, on the routed design
 signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+# unit bench of the correlation path at every accepted lane count, lane valid bits included
+UNIT_CORR_DIR := build/unit_corr_bench
+UNIT_CORR_RTL := rtl/phase_store.sv rtl/corr_engine.sv rtl/corr_lane.sv rtl/plane_update.sv rtl/peak_search.sv rtl/clock_gate.sv
+
+unit_corr:
+	rm -rf $(UNIT_CORR_DIR)
+	mkdir -p $(UNIT_CORR_DIR)/vectors
+	python3 tb/unit/corr/reference.py $(UNIT_CORR_DIR) > $(UNIT_CORR_DIR)/reference.log
+	for lanes in 4 5 6 7 8; do \
+		verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_corr -GLANES=$$lanes \
+			-Mdir $(UNIT_CORR_DIR)/obj_$$lanes -o sim tb/unit/corr/tb_corr.sv tb/unit/corr/clock_gate_cell.sv $(UNIT_CORR_RTL) \
+			> $(UNIT_CORR_DIR)/build_$$lanes.log 2>&1 || { tail -n 20 $(UNIT_CORR_DIR)/build_$$lanes.log; exit 1; }; \
+		(cd $(UNIT_CORR_DIR) && ./obj_$$lanes/sim +verilator+seed+$$lanes > run_$$lanes.log 2>&1); \
+		tail -n 1 $(UNIT_CORR_DIR)/run_$$lanes.log; \
+		grep -q "^LANES $$lanes: [0-9]* passed, 0 failed" $(UNIT_CORR_DIR)/run_$$lanes.log || exit 1; \
+	done

@@ -21,7 +21,7 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - At LANES = 6 the last lag group is 252 to 257. Lags 256 and 257 would fold into the next pair's lags 0 to 3, and the peak search could report lag 256 as 0.
      - serious
      - A valid bit per lane, set for lags below 256, gates the fold write and the peak compare.
-     - bench run test=workload (plane at lags 0 to 3 and 252 to 255 of every pair against the model); mutants of the valid gate
+     - the correlation unit bench at LANES = 4 to 8 (make unit_corr), which compares every lane's sum, valid bit, fold and peak with the model and failed on a removed valid gate; bench run test=workload compares the plane at lags 0 to 3 and 252 to 255 of every pair. At the chosen LANES = 4 every lane is valid, so the chip itself cannot reach the hazard.
    * - R3
      - A synchronized copy of test mode on a scan chain would load shift data at the second shift edge, drop test mode, return the SPI flip-flops to spi_sck and let shift data reset the core.
      - serious

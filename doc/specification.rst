@@ -74,7 +74,7 @@ Data flow
      - sram_512x64, sram_256x48, sram_64x64, clock_gate, clock_mux, sync_bit, pad_*
      - the only places where kit cells and macros are instantiated
 
-LANES, a parameter of ssl_core, is 6 unless the first synthesis sets it otherwise within 4 to 8.
+LANES, a parameter of ssl_core, is 4. The plan allowed 4 to 8, and the first synthesis showed that four lanes come nearest the estimate of 32,000 cells, since each lane adds only about 380 cells.
 
 Decimation
 ----------
@@ -231,7 +231,7 @@ The term of pair p, bin k and lag l uses d = (2 phi_i - 2 phi_j - theta) mod 819
 
 The correlation of pair p at lag l is C(p, l) = sum of term over k = 1 to 256, between -32,512 and 32,512. It is the sum of equation (8) of the reference with N = 1,024, N/4 = 256 bins, and beta = 8 tau.
 
-The search runs in the order pair, lag group of LANES lags, bin. Group g holds lags g LANES to g LANES + LANES - 1, and there are ceil(256 / LANES) groups. Each cycle one bin row is read, the pair select picks phi_i and phi_j, and every lane adds its term. A search takes 28 x ceil(256 / LANES) x 256 cycles (308,224 at six lanes) plus the pipeline's fill. Where LANES does not divide 256 (5, 6, 7), the last group's upper lanes would compute lags 256 and above. Each lane carries a valid bit, set only for a lag below 256, that gates its fold write and its peak compare, so that no lag outside the grid reaches the plane or the results (design review R2).
+The search runs in the order pair, lag group of LANES lags, bin. Group g holds lags g LANES to g LANES + LANES - 1, and there are ceil(256 / LANES) groups. Each cycle one bin row is read, the pair select picks phi_i and phi_j, and every lane adds its term. A search takes 28 x ceil(256 / LANES) x 256 cycles (458,752 at four lanes) plus the pipeline's fill. Where LANES does not divide 256 (5, 6, 7), the last group's upper lanes would compute lags 256 and above. Each lane carries a valid bit, set only for a lag below 256, that gates its fold write and its peak compare, so that no lag outside the grid reaches the plane or the results (design review R2).
 
 Fold and peak
 -------------
@@ -247,7 +247,7 @@ The peak of pair p is the lag with the largest P' over l = 0 to 255; of equal va
 Hop schedule
 ------------
 
-Cycles count from the hop's end. Figures are for LANES = 6 and are the plan's estimates until the bench measures them.
+Cycles count from the hop's end. The figures are for LANES = 4, as measured in the bench's workload run.
 
 .. list-table::
    :header-rows: 1
@@ -256,22 +256,19 @@ Cycles count from the hop's end. Figures are for LANES = 6 and are the plan's es
      - Cycles
      - Ends near
    * - stage the oldest 32 samples of each microphone
-     - 130
-     - 130
-   * - window, FFT, split and CORDIC, eight microphones in turn
-     - 8 x 7,000
-     - 56,000
-   * - detector decision
-     - 100
-     - 56,100
+     - 69
+     - 69
+   * - window, FFT, split and CORDIC, eight microphones in turn, and the detector decision
+     - about 46,000
+     - 46,000
    * - search, with fold and running peak overlapped
-     - 308,224
-     - 364,400
+     - 458,774
+     - 504,800
    * - results and interrupt
-     - 50
-     - 364,500
+     - a few
+     - 504,790 (measured)
 
-The deadline is 600,000 cycles. At LANES = 4 the search ends near 515,000 and at 8 near 286,000, so the whole accepted range meets it. The hop period is 655,360 cycles, so a hop is always reported before the next one ends.
+The deadline is 600,000 cycles. A search takes 28 x ceil(256 / LANES) x 256 cycles plus its pipeline's fill, so at six lanes a hop would end near 354,000 (measured 354,260) and at eight near 276,000. The hop period is 655,360 cycles, so a hop is always reported before the next one ends.
 
 Memories
 --------

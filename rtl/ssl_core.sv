@@ -1,5 +1,5 @@
 module ssl_core #(
-  parameter int LANES = 6
+  parameter int LANES = 4
 ) (
   input  wire        clk_in,
   input  wire        rst_n,

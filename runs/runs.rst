@@ -1,0 +1,35 @@
+Runs
+====
+
+Each row is one run of the flow on the full design, with the figure of the stage it reached. Slack is at the slow corner (1.08 V, 125 C) in the func mode unless stated. A record of each run that decided something is beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - synthesis, LANES = 6
+     - synthesis
+     - -1.74
+     - -312
+     - 
+     - 
+     - 
+     - 0.718
+     - r01_first_synthesis
+   * - synthesis, LANES = 4
+     - synthesis
+     - -1.66
+     - -248
+     - 
+     - 
+     - 
+     - 0.704
+     - r01_first_synthesis
