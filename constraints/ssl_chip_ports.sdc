@@ -17,7 +17,8 @@ set_input_delay 10.0 -min -clock pdm_clk1 [get_ports {pdm_data[2] pdm_data[3]}]
 set_input_delay 85.0 -max -clock pdm_clk1 -clock_fall -add_delay [get_ports {pdm_data[2] pdm_data[3]}]
 set_input_delay 10.0 -min -clock pdm_clk1 -clock_fall -add_delay [get_ports {pdm_data[2] pdm_data[3]}]
 # the capture flops load 19 clk_in cycles after the edge that launched their microphone (count 19 after the
-# rising edge, count 39 after the falling one), a phase that the testbench asserts
+# rising edge, count 39 after the falling one); the testbench drives a wrong bit outside each microphone's valid
+# window, so any other sampling phase fails it
 set_multicycle_path 19 -setup -end -from [get_ports {pdm_data[*]}] -to [get_clocks clk_in]
 # a microphone holds its bit until its next launching edge, so hold is checked at the launching edge
 set_multicycle_path 18 -hold -end -from [get_ports {pdm_data[*]}] -to [get_clocks clk_in]
@@ -40,6 +41,7 @@ set_output_delay 0.0 -min -clock spi_sck [get_ports spi_miso]
 set_max_delay 28.138 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk_in]
 # the miso enable follows chip select and reset at once, while miso carries data only in the data phase, eight or more sck periods later
 set_max_delay 50.0 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+# the core reset reaches the miso enable from clk_in, and the host reads nothing until a frame starts after reset
 set_max_delay 50.0 -ignore_clock_latency -from [get_clocks clk_in] -to [get_ports spi_miso]
 
 # interrupt
@@ -50,3 +52,7 @@ set_max_delay 20.0 -to [get_ports irq]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
+
+# scan
+# the scan outputs are read only in scan shift, which times them at 25 MHz; here they are bounded by that period
+set_max_delay 40.0 -to [get_ports {scan_out[*]}]
