@@ -86,7 +86,7 @@ EQ_WALL_S ?= 3600
 EQ_SCAN ?= 0
 EQ_CONSTANTS := $(if $(filter 1,$(EQ_SCAN)),constants: {scan_en: 0},)
 EQ_REMOVE := $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out,)
-EQ_SCAN_EDIT := sed -e 's/^\( *\)output \(\[5:0\] \)\?scan_out;/\1wire \2scan_out;/' -e 's/\bscan_out, //'
+EQ_SCAN_EDIT := python3 tools/eqcheck/scan_edit.py
 EQ_LIBS := $(STD_LIB_SLOW) in/$(notdir $(IO_LIB_SLOW)) $(SRAM_LIB_SLOW)
 
 equivalence: $(EQ_NETLIST)
@@ -100,6 +100,7 @@ equivalence: $(EQ_NETLIST)
 		$(if $(LANES),--config ssl_chip_lanes $(SYNTH_DIR)/lanes.sv,) $(EQ_REMOVE) \
 		-o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.found $(call design_field,files) > $(EQ_DIR)/ref.log 2>&1 \
 		|| { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
+	$(if $(filter 1,$(EQ_SCAN)),$(EQ_SCAN_EDIT) $(EQ_DIR)/in/ref.v > $(EQ_DIR)/ref_edit.v && mv $(EQ_DIR)/ref_edit.v $(EQ_DIR)/in/ref.v,true)
 	sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,]|]|" -e 's|@CONSTANTS@|$(EQ_CONSTANTS)|' \
 		-e 's|@WALL@|$(EQ_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck/ssl_chip.yaml > $(EQ_DIR)/job.yaml
 	cd $$(readlink -f $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
