@@ -4,7 +4,7 @@ include flow/Makefile.flow
 SIGNOFF_CONFIG := signoff/ssl_chip.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci model_test cases cases_check function early signoff unit_corr
+.PHONY: all ci model_test cases cases_check function early signoff unit_corr placed_equivalence runs_picture
 
 all: place
 
@@ -28,8 +28,12 @@ function:
 early: $(PNR_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PNR_DIR)/3_place.def --out build/signoff/early
 
+# the placed netlist, scan included, against the RTL
+placed_equivalence: place
+	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/3_place.v EQ_SCAN=1
+
 # what every landing must pass
-ci: tools_check model_test cases_check unit_corr function place equivalence early floorplan_check
+ci: tools_check model_test cases_check unit_corr function place placed_equivalence early floorplan_check
 
 # the whole sign-off, on the routed design
 signoff:
@@ -51,3 +55,7 @@ unit_corr:
 		tail -n 1 $(UNIT_CORR_DIR)/run_$$lanes.log; \
 		grep -q "^LANES $$lanes: [0-9]* passed, 0 failed" $(UNIT_CORR_DIR)/run_$$lanes.log || exit 1; \
 	done
+
+# the small layout picture kept in runs/
+runs_picture: $(PNR_DIR)/3_place.png
+	convert $(PNR_DIR)/3_place.png -resize 480x480 -colors 64 runs/placed.png

@@ -33,3 +33,12 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - 
      - 0.704
      - r01_first_synthesis
+   * - first placement, LANES = 4
+     - detailed placement
+     - -0.965 (clk_in +0.091)
+     - -1.881
+     - 
+     - 
+     - 
+     - 0.870
+     - r02_first_placement
