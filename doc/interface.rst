@@ -302,7 +302,7 @@ Macro bits, in select and FAIL alike: 0 to 3 SH0 to SH3, 4 FFT0, 5 FFT1, 6 FIRH,
 Scan mode
 ---------
 
-Test mode is on from the Update-IR that loads SCAN_MODE until another instruction is updated or the TAP is reset. In test mode the SPI flip-flops are clocked by clk_in, the reset synchronizers are bypassed so that rst_n drives the resets directly, and the BIST ports of the macros are held off. With scan_en high, each clk_in edge shifts the six chains from scan_in[5:0] to scan_out[5:0] (scan shift at up to 25 MHz). TCK must stay idle while scan runs. Outside test mode scan_out[5:0] are low and scan_in and scan_en are ignored.
+Test mode is on from the Update-IR that loads SCAN_MODE until another instruction is updated or the TAP is reset. In test mode the SPI flip-flops are clocked by clk_in, the reset synchronizers are bypassed so that rst_n drives the resets directly, and the BIST ports of the macros are held off. With scan_en high, each clk_in edge shifts the six chains from scan_in[5:0] to scan_out[5:0] (scan shift at up to 25 MHz). TCK must stay idle while scan runs. Outside test mode scan_out[5:0] are low and scan_in and scan_en are ignored. The state of the core is undefined after test mode, since the SPI logic runs on clk_in and scan shifts every chain, so rst_n must be applied before functional use.
 
 Memory BIST
 -----------

@@ -1,0 +1,1129 @@
+`timescale 1ns/1ps
+
+module ssl_tb;
+
+  import ssl_tb_pkg::*;
+
+  // pins
+  real period_ns = 8.138;
+  logic clk_in = 1'b0;
+  logic rst_n = 1'b1;
+  logic [5:0] scan_in = 6'b0;
+  logic scan_en = 1'b0;
+  wire [3:0] pdm_data;
+  wire spi_sck;
+  wire spi_cs_n;
+  wire spi_mosi;
+  wire spi_miso;
+  wire spi_miso_pull;
+  wire jtag_tck;
+  wire jtag_tms;
+  wire jtag_tdi;
+  wire jtag_trst_n;
+  wire jtag_tdo;
+  wire jtag_tdo_pull;
+  wire pdm_clk0;
+  wire pdm_clk1;
+  wire irq;
+  wire tdm_bclk;
+  wire tdm_fsync;
+  wire tdm_sdata;
+  wire [5:0] scan_out;
+  wire [7:0] ana;
+
+  // weak keepers tell an undriven tristate pad from a driven one
+  assign (weak0, weak1) spi_miso = spi_miso_pull;
+  assign (weak0, weak1) jtag_tdo = jtag_tdo_pull;
+
+  ssl_chip dut (
+    .clk_in(clk_in),
+    .rst_n(rst_n),
+    .pdm_data(pdm_data),
+    .spi_sck(spi_sck),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .jtag_tck(jtag_tck),
+    .jtag_tms(jtag_tms),
+    .jtag_tdi(jtag_tdi),
+    .jtag_trst_n(jtag_trst_n),
+    .scan_in(scan_in),
+    .scan_en(scan_en),
+    .pdm_clk0(pdm_clk0),
+    .pdm_clk1(pdm_clk1),
+    .irq(irq),
+    .tdm_bclk(tdm_bclk),
+    .tdm_fsync(tdm_fsync),
+    .tdm_sdata(tdm_sdata),
+    .scan_out(scan_out),
+    .spi_miso(spi_miso),
+    .jtag_tdo(jtag_tdo),
+    .ana(ana)
+  );
+
+  spi_master u_spi (
+    .rst_n(rst_n),
+    .miso(spi_miso),
+    .sck(spi_sck),
+    .cs_n(spi_cs_n),
+    .mosi(spi_mosi),
+    .miso_pull(spi_miso_pull)
+  );
+
+  jtag_driver u_jtag (
+    .tdo(jtag_tdo),
+    .tck(jtag_tck),
+    .tms(jtag_tms),
+    .tdi(jtag_tdi),
+    .trst_n(jtag_trst_n),
+    .tdo_pull(jtag_tdo_pull)
+  );
+
+  pdm_mics #(.FIRST_PAD(0)) u_mics_clk0 (
+    .pdm_clk(pdm_clk0),
+    .pdm_data(pdm_data[1:0])
+  );
+
+  pdm_mics #(.FIRST_PAD(2)) u_mics_clk1 (
+    .pdm_clk(pdm_clk1),
+    .pdm_data(pdm_data[3:2])
+  );
+
+  // cycles count rising edges of clk_in; monitors read outputs at the falling edge
+  longint cycle = 0;
+  bit watching = 0;
+  bit tdm_on = 0;
+  bit scan_mode = 0;
+
+  longint capture_start = 0;
+  int capture_starts = 0;
+  longint release_cycle = 0;
+  bit start_pending = 0;
+  bit reset_seen = 0;
+  int pdm_high_run = 0;
+  int pdm_low_run = 1000;
+  int pdm_short_high = 0;
+  logic pdm_previous = 1'b0;
+  bit pdm_stopped = 1;
+  int pdm_stops = 0;
+  longint pdm_stop_cycle = 0;
+
+  int irq_count = 0;
+  longint irq_cycle = 0;
+  logic irq_previous = 1'b0;
+
+  tdm_receiver u_tdm (
+    .clk_in(clk_in),
+    .tdm_bclk(tdm_bclk),
+    .tdm_fsync(tdm_fsync),
+    .tdm_sdata(tdm_sdata),
+    .cycle(cycle),
+    .capture_start(capture_start),
+    .quiet(!tdm_on || rst_n !== 1'b1 || pdm_stopped),
+    .watching(watching)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_in = ~clk_in;
+  end
+
+  always @(posedge clk_in)
+    cycle <= cycle + 1;
+
+  // pdm clocks: equal, 40 cycles, 20 high, and stopped only for reset, init and BIST
+  // a start after a pause of 200 cycles or more is a new capture cycle 0
+  always @(negedge clk_in) begin
+    if (rst_n !== 1'b1) begin
+      if (watching && (pdm_clk0 !== 1'b0 || pdm_clk1 !== 1'b0))
+        fail("PDM clocks not low during reset");
+      reset_seen = 1;
+      pdm_high_run = 0;
+      pdm_low_run = 1000;
+      pdm_short_high = 0;
+      pdm_stopped = 1;
+    end else begin
+      if (reset_seen) begin
+        reset_seen = 0;
+        release_cycle = cycle + 1;
+        start_pending = 1;
+      end
+      if (watching) begin
+        if (pdm_clk0 !== pdm_clk1)
+          fail($sformatf("pdm_clk0 is %b and pdm_clk1 is %b", pdm_clk0, pdm_clk1));
+        if (pdm_clk0 !== 1'b0 && pdm_clk0 !== 1'b1)
+          fail("pdm_clk0 is unknown");
+        if (pdm_clk0 === 1'b1 && pdm_previous === 1'b0) begin
+          if (pdm_low_run >= 200) begin
+            capture_start = cycle;
+            capture_starts++;
+            if (start_pending && (cycle - release_cycle < 512 || cycle - release_cycle > 520))
+              fail($sformatf("capture started %0d cycles after the reset release, expected 512 to 520", cycle - release_cycle));
+            start_pending = 0;
+            pdm_short_high = 0;
+          end else if (pdm_low_run != 20) begin
+            fail($sformatf("PDM clock low for %0d cycles", pdm_low_run));
+          end
+          if (pdm_short_high > 0)
+            fail($sformatf("PDM clock high for %0d cycles", pdm_short_high));
+          pdm_short_high = 0;
+          pdm_stopped = 0;
+          pdm_high_run = 1;
+        end else if (pdm_clk0 === 1'b0 && pdm_previous === 1'b1) begin
+          if (pdm_high_run != 20)
+            pdm_short_high = pdm_high_run;
+          pdm_low_run = 1;
+        end else if (pdm_clk0 === 1'b1) begin
+          pdm_high_run++;
+          if (pdm_high_run == 21)
+            fail("PDM clock high for more than 20 cycles");
+        end else begin
+          pdm_low_run++;
+          if (pdm_low_run == 46 && !pdm_stopped) begin
+            pdm_stopped = 1;
+            pdm_stops++;
+            pdm_stop_cycle = cycle - 45;
+          end
+        end
+      end
+    end
+    pdm_previous = pdm_clk0;
+
+    if (watching) begin
+      if (irq !== 1'b0 && irq !== 1'b1)
+        fail("irq is unknown");
+      if (rst_n !== 1'b1 && irq !== 1'b0)
+        fail("irq not low during reset");
+      if (irq === 1'b1 && irq_previous === 1'b0) begin
+        irq_count++;
+        irq_cycle = cycle;
+      end
+      if (!scan_mode && scan_out !== 6'b0)
+        fail($sformatf("scan_out is %b outside scan mode", scan_out));
+    end
+    irq_previous = irq;
+  end
+
+  // test inputs
+  logic [15:0] records [0:MAX_HOPS*HOP_WORDS-1];
+  int record_count = 0;
+
+  function automatic int count_lines(string path);
+    int handle;
+    int lines;
+    string text;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 0;
+    lines = 0;
+    while ($fgets(text, handle) > 0)
+      lines++;
+    $fclose(handle);
+    return lines;
+  endfunction
+
+  task automatic load_case(input string name);
+    string path;
+    int lines;
+
+    path = {"tests/cases/pdm_", name, ".hex"};
+    lines = count_lines(path);
+    check(lines > 0, {"cannot read ", path});
+    if (lines > 0) begin
+      u_mics_clk0.load(path, lines > MAX_FRAMES ? MAX_FRAMES : lines);
+      u_mics_clk1.load(path, lines > MAX_FRAMES ? MAX_FRAMES : lines);
+    end
+
+    path = {"tests/cases/samples_", name, ".hex"};
+    lines = count_lines(path);
+    check(lines > 0 && lines % 8 == 0, {"cannot read ", path, " as 8 words a sample"});
+    if (lines > 0)
+      u_tdm.load(path, lines / 8 > MAX_SAMPLES ? MAX_SAMPLES : lines / 8);
+
+    path = {"tests/cases/hops_", name, ".hex"};
+    lines = count_lines(path);
+    check(lines > 0 && lines % HOP_WORDS == 0, {"cannot read ", path, " as hop records"});
+    record_count = lines / HOP_WORDS > MAX_HOPS ? MAX_HOPS : lines / HOP_WORDS;
+    if (record_count > 0)
+      $readmemh(path, records, 0, record_count * HOP_WORDS - 1);
+    $display("case %s: %0d frames, %0d samples, %0d hop records", name, u_mics_clk0.frame_count, u_tdm.sample_count, record_count);
+  endtask
+
+  // expected register contents
+  logic [15:0] shadow [0:127];
+  bit known [0:127];
+  logic [15:0] plane_edges [0:PAIRS-1][0:7];
+  bit plane_zero = 1;
+  bit plane_stable = 1;
+  logic [15:0] dumped [0:127];
+
+  function automatic void reset_shadow();
+    for (int address = 0; address < 128; address++) begin
+      shadow[address] = reset_value(address);
+      known[address] = 1;
+    end
+    for (int pair = 0; pair < PAIRS; pair++)
+      for (int entry = 0; entry < 8; entry++)
+        plane_edges[pair][entry] = 16'h0;
+    plane_zero = 1;
+    plane_stable = 1;
+  endfunction
+
+  function automatic bit plane_expected(logic [15:0] index, output logic [15:0] value);
+    int pair;
+    int lag;
+    pair = index[12:8] > 27 ? 27 : int'(index[12:8]);
+    lag = index[7:0];
+    value = 16'h0;
+    if (!plane_stable)
+      return 0;
+    if (plane_zero)
+      return 1;
+    if (lag < 4) begin
+      value = plane_edges[pair][lag];
+      return 1;
+    end
+    if (lag >= 252) begin
+      value = plane_edges[pair][lag - 248];
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit expected_value(int address, output logic [15:0] value);
+    if (address == PLANE_DATA)
+      return plane_expected(shadow[PLANE_INDEX], value);
+    value = shadow[address];
+    return known[address];
+  endfunction
+
+  // a read of PLANE_DATA advances the lag, wrapping within the pair
+  function automatic void after_read(int address);
+    if (address == PLANE_DATA)
+      shadow[PLANE_INDEX][7:0] = shadow[PLANE_INDEX][7:0] + 8'd1;
+  endfunction
+
+  // register port
+  // TDM may start as soon as a write of TDM_EN begins, and must be off once a write that clears it has ended
+  function automatic bit tdm_after_write(int address, int words);
+    logic [15:0] control;
+    control = shadow[CTRL];
+    for (int i = 0; i < words; i++)
+      if ((address + i) % 128 == CTRL)
+        control = written_value(CTRL, shadow[CTRL], u_spi.tx[i]);
+    return (control & TDM_EN) != 0;
+  endfunction
+
+  function automatic void shadow_write(int address, int words);
+    for (int i = 0; i < words; i++)
+      shadow[(address + i) % 128] = written_value((address + i) % 128, shadow[(address + i) % 128], u_spi.tx[i]);
+  endfunction
+
+  task automatic reg_write_burst(input int address, input int words, input bit early_end = 0);
+    bit tdm_next;
+    tdm_next = tdm_after_write(address, words);
+    if (tdm_next)
+      tdm_on = 1;
+    u_spi.write_words(address[6:0], words, early_end);
+    shadow_write(address, words);
+    tdm_on = tdm_next;
+  endtask
+
+  task automatic reg_write(input int address, input logic [15:0] value, input bit early_end = 0);
+    u_spi.tx[0] = value;
+    reg_write_burst(address, 1, early_end);
+  endtask
+
+  function automatic void compare_read(int address, int words);
+    logic [15:0] expected;
+    int at;
+    for (int i = 0; i < words; i++) begin
+      at = (address + i) % 128;
+      dumped[at] = u_spi.rx[i];
+      if (expected_value(at, expected))
+        check_word(register_name(at), u_spi.rx[i], expected);
+      after_read(at);
+    end
+  endfunction
+
+  task automatic reg_dump(input int address, input int words);
+    u_spi.read_words(address[6:0], words);
+    compare_read(address, words);
+  endtask
+
+  task automatic reg_read(input int address, output logic [15:0] value);
+    reg_dump(address, 1);
+    value = dumped[address % 128];
+  endtask
+
+  task automatic reg_expect(input int address, input logic [15:0] value);
+    logic [15:0] seen;
+    shadow[address] = value;
+    known[address] = 1;
+    reg_read(address, seen);
+  endtask
+
+  // time
+  task automatic wait_cycles(input longint count);
+    if (count > 0)
+      #(count * period_ns);
+    @(posedge clk_in);
+  endtask
+
+  task automatic wait_until_cycle(input longint target);
+    if (target > cycle + 1)
+      #((target - cycle - 1) * period_ns);
+    while (cycle < target)
+      @(posedge clk_in);
+  endtask
+
+  // release at a quarter period after a rising edge, so the first cycle with rst_n high is known
+  task automatic pulse_reset(input int low_cycles);
+    @(posedge clk_in);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    tdm_on = 0;
+    #1;
+    if (watching)
+      check(pdm_clk0 === 1'b0 && pdm_clk1 === 1'b0 && tdm_bclk === 1'b0 && tdm_fsync === 1'b0 && tdm_sdata === 1'b0 && irq === 1'b0,
+            "PDM clocks, TDM outputs and irq not low at once when rst_n falls");
+    watching = 1;
+    repeat (low_cycles) @(posedge clk_in);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    reset_shadow();
+  endtask
+
+  // the first access the interface allows: the core out of reset and spi_cs_n seen high for 50 ns
+  task automatic first_access();
+    #(3 * period_ns + 55.0);
+    reg_expect(ID, CHIP_ID);
+  endtask
+
+  task automatic wait_capture(input int starts_before, input longint limit_cycles);
+    longint limit;
+    limit = cycle + limit_cycles;
+    while (capture_starts == starts_before && cycle < limit)
+      wait_cycles(16);
+    check(capture_starts > starts_before, "PDM clocks did not start");
+  endtask
+
+  task automatic wait_frames(input int count);
+    int earlier;
+    earlier = u_tdm.frames_compared;
+    wait_cycles(longint'(count + 1) * FRAME_CYCLES + 40);
+    check(u_tdm.frames_compared >= earlier + count,
+          $sformatf("%0d TDM frames compared, expected %0d", u_tdm.frames_compared - earlier, count));
+  endtask
+
+  // TDM resumes with the next frame that begins after TDM_EN is set
+  task automatic enable_tdm(input logic [15:0] value);
+    longint written;
+    reg_write(CTRL, value | TDM_EN);
+    written = cycle;
+    wait_cycles(FRAME_CYCLES + 40);
+    check(u_tdm.resumed_frame_cycle > written - 30 && u_tdm.resumed_frame_cycle <= written + FRAME_CYCLES,
+          $sformatf("TDM output resumed %0d cycles after TDM_EN was written", u_tdm.resumed_frame_cycle - written));
+  endtask
+
+  // jtag
+  task automatic tap_start();
+    u_jtag.trst_n = 1'b1;
+    #50;
+    u_jtag.reset_by_tms();
+  endtask
+
+  task automatic expect_idcode();
+    logic [63:0] data_out;
+    u_jtag.dr_scan(32, 64'h0, data_out);
+    check(data_out[31:0] === IDCODE, $sformatf("IDCODE scan gave 0x%08h, expected 0x%08h", data_out[31:0], IDCODE));
+  endtask
+
+  // scan_out is only judged outside scan mode, with some cycles of margin after leaving it
+  task automatic load_instruction(input logic [3:0] instruction);
+    logic [3:0] captured;
+    if (instruction == IR_SCAN_MODE)
+      scan_mode = 1;
+    u_jtag.ir_scan(instruction, captured);
+    check(captured === 4'b0001, $sformatf("Capture-IR gave %b, expected 0001", captured));
+    if (instruction != IR_SCAN_MODE && scan_mode) begin
+      wait_cycles(4);
+      scan_mode = 0;
+    end
+  endtask
+
+  task automatic expect_bypass();
+    logic [63:0] data_out;
+    logic [63:0] pattern;
+    pattern = 64'h00000000_0000_00B2;
+    u_jtag.dr_scan(8, pattern, data_out);
+    check(data_out[7:0] === {pattern[6:0], 1'b0}, $sformatf("BYPASS scan of %b gave %b", pattern[7:0], data_out[7:0]));
+  endtask
+
+  task automatic mbist_control(input logic run, input logic [12:0] select);
+    logic [63:0] data_out;
+    load_instruction(IR_MBIST_CTRL);
+    u_jtag.dr_scan(14, {50'b0, run, select}, data_out);
+  endtask
+
+  task automatic mbist_status(output logic [13:0] status);
+    logic [63:0] data_out;
+    u_jtag.dr_scan(14, 64'h0, data_out);
+    status = data_out[13:0];
+  endtask
+
+  // a BIST run seen at the pins: the PDM clocks stop, DONE rises, the clocks restart after the init sequence
+  task automatic mbist_run(input logic [12:0] select, input longint least_cycles, input longint most_cycles);
+    int stops_before;
+    int starts_before;
+    longint started;
+    longint limit;
+    logic [13:0] status;
+
+    stops_before = pdm_stops;
+    starts_before = capture_starts;
+    mbist_control(1'b1, select);
+    started = cycle;
+    load_instruction(IR_MBIST_STATUS);
+    mbist_status(status);
+    check(status[13] === 1'b0, "MBIST_STATUS.DONE not cleared when BIST started");
+
+    limit = started + most_cycles + 2000;
+    while (status[13] !== 1'b1 && cycle < limit) begin
+      wait_cycles(1000);
+      mbist_status(status);
+    end
+    check(status === 14'h2000, $sformatf("MBIST_STATUS is 0x%04h after BIST, expected DONE and no FAIL", status));
+    check(pdm_stops > stops_before && pdm_stop_cycle - started < 200,
+          "PDM clocks did not stop within 200 cycles of the BIST start");
+    wait_capture(starts_before, 2000);
+    check(capture_start - pdm_stop_cycle >= least_cycles + 512 && capture_start - pdm_stop_cycle <= most_cycles + 520,
+          $sformatf("PDM clocks stopped for %0d cycles, expected %0d to %0d", capture_start - pdm_stop_cycle,
+                    least_cycles + 512, most_cycles + 520));
+    $display("BIST of macros 0x%04h: PDM clocks stopped for %0d cycles", select, capture_start - pdm_stop_cycle);
+  endtask
+
+  // a BIST that ends early, by RUN falling or the TAP reset
+  task automatic expect_early_restart(input int starts_before);
+    wait_capture(starts_before, 4000);
+    check(capture_start - pdm_stop_cycle < 28800, $sformatf("BIST did not end early: clocks stopped for %0d cycles",
+                                                            capture_start - pdm_stop_cycle));
+    plane_zero = 1;
+    shadow[STATUS] = FRESH | (shadow[STATUS] & VAD);
+    shadow[HOP_COUNT] = 16'h0;
+  endtask
+
+  // hops
+  longint worst_latency = -1;
+  int hops_reported = 0;
+
+  // a hop ends when sample 256 h + 255 is written; its last PDM bit is taken in capture cycle 655,360 (h + 1) - 1,
+  // and the decimator's pipeline adds less than 1,000 cycles, so the end lies in [floor, floor + 1,000)
+  task automatic run_hop(input int hop, input int record, input bit by_irq);
+    longint floor;
+    longint deadline;
+    longint reported;
+    longint measured;
+    longint latency;
+    int irqs_before;
+    bit fire;
+    logic [15:0] status_before;
+    logic [15:0] seen;
+    logic [15:0] index;
+    int pair_field;
+
+    floor = capture_start + longint'(HOP_CYCLES) * (hop + 1);
+    fire = records[record * HOP_WORDS + RECORD_FIRE][0];
+    status_before = shadow[STATUS] & (VAD | FRESH);
+
+    // before the end
+    wait_until_cycle(floor - 900);
+    shadow[STATUS] = status_before;
+    shadow[HOP_COUNT] = hop;
+    known[STATUS] = 1;
+    known[HOP_COUNT] = 1;
+    reg_dump(STATUS, 2);
+    known[STATUS] = 0;
+    known[HOP_COUNT] = 0;
+    plane_stable = 0;
+
+    // processing
+    wait_until_cycle(floor + 1100);
+    shadow[STATUS] = status_before | ((shadow[CTRL] & RUN) ? BUSY : 16'h0);
+    shadow[HOP_COUNT] = hop + 1;
+    known[STATUS] = 1;
+    known[HOP_COUNT] = 1;
+    irqs_before = irq_count;
+    reg_dump(STATUS, 2);
+    known[STATUS] = 0;
+
+    // report
+    deadline = floor + 1000 + 600000;
+    reported = 0;
+    if (by_irq) begin
+      while (irq_count == irqs_before && cycle < deadline)
+        wait_cycles(256);
+      if (irq_count > irqs_before)
+        reported = irq_cycle;
+    end else begin
+      while (reported == 0 && cycle < deadline) begin
+        wait_cycles(4096);
+        reg_read(STATUS, seen);
+        if (seen & HOP_DONE)
+          reported = cycle;
+      end
+    end
+    if (reported == 0) begin
+      fail($sformatf("hop %0d not reported within 600,000 cycles of its end", hop));
+      return;
+    end
+    check(irq_count == irqs_before + (by_irq ? 1 : 0), "interrupts for one hop");
+
+    // with IRQ_EN clear, irq follows HOP_DONE only once IRQ_EN is written
+    if (!by_irq) begin
+      check(irq === 1'b0, "irq high while CTRL.IRQ_EN is 0");
+      reg_write(CTRL, shadow[CTRL] | IRQ_EN);
+      wait_cycles(10);
+      check(irq === 1'b1, "irq low with HOP_DONE and IRQ_EN set");
+    end
+    check(reported >= floor, $sformatf("hop %0d reported %0d cycles before its last PDM bit", hop, floor - reported));
+
+    // results
+    shadow[STATUS] = HOP_DONE | (fire ? VAD : 16'h0) | (status_before & FRESH);
+    known[STATUS] = 1;
+    known[HOP_LATENCY_LO] = 0;
+    known[HOP_LATENCY_HI] = 0;
+    shadow[VAD_ENERGY] = records[record * HOP_WORDS + RECORD_ENERGY];
+    shadow[VAD_SPREAD] = records[record * HOP_WORDS + RECORD_SPREAD];
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      shadow[PEAK_LAG + pair] = records[record * HOP_WORDS + RECORD_LAG + pair];
+      shadow[PEAK_HEIGHT + pair] = records[record * HOP_WORDS + RECORD_HEIGHT + pair];
+      for (int entry = 0; entry < 8; entry++)
+        plane_edges[pair][entry] = records[record * HOP_WORDS + RECORD_PLANE + 8 * pair + entry];
+    end
+    if (fire)
+      plane_zero = 0;
+    plane_stable = 1;
+    reg_dump(ID, PEAK_HEIGHT + PAIRS);
+
+    // latency against the bench's own count
+    latency = {dumped[HOP_LATENCY_HI], dumped[HOP_LATENCY_LO]};
+    measured = reported - floor;
+    check(dumped[HOP_LATENCY_HI][15:4] === 12'h0, "HOP_LATENCY_HI bits 15 to 4 not zero");
+    check(latency <= 600000, $sformatf("hop %0d latency %0d cycles, over the 600,000-cycle deadline", hop, latency));
+    if (by_irq) begin
+      // irq is HOP_DONE through one output register at most, and the end lies within 1,000 cycles of the floor
+      check(measured - latency >= 0 && measured - latency <= 1002,
+            $sformatf("hop %0d HOP_LATENCY %0d, irq %0d cycles after the last PDM bit: the difference must be 0 to 1,002",
+                      hop, latency, measured));
+      if (latency > worst_latency)
+        worst_latency = latency;
+    end else begin
+      check(latency <= measured, $sformatf("hop %0d HOP_LATENCY %0d, above the %0d cycles the bench saw", hop, latency, measured));
+    end
+    shadow[HOP_LATENCY_LO] = dumped[HOP_LATENCY_LO];
+    shadow[HOP_LATENCY_HI] = dumped[HOP_LATENCY_HI];
+    known[HOP_LATENCY_LO] = 1;
+    known[HOP_LATENCY_HI] = 1;
+    hops_reported++;
+    $display("hop %0d: reported %0d cycles after its last PDM bit, HOP_LATENCY %0d, detector %0d", hop, measured, latency, fire);
+
+    // plane at the ends of the lag grid; pair 27 is also reached through pair field 31 on later hops
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      pair_field = (pair == 27 && hop > 0) ? 31 : pair;
+      index = {3'b000, pair_field[4:0], 8'd252};
+      reg_write(PLANE_INDEX, index);
+      for (int entry = 0; entry < 8; entry++)
+        reg_read(PLANE_DATA, seen);
+    end
+    reg_expect(PLANE_INDEX, {3'b000, pair_field[4:0], 8'd4});
+
+    // clear HOP_DONE
+    reg_write(STATUS, HOP_DONE);
+    wait_cycles(10);
+    check(irq === 1'b0, "irq still high after HOP_DONE was cleared");
+    reg_read(STATUS, seen);
+  endtask
+
+  task automatic print_latency();
+    check(worst_latency >= 0, "no hop latency measured");
+    if (worst_latency >= 0)
+      $display("FIGURE hop_latency_cycles %0d", worst_latency);
+  endtask
+
+  task automatic expect_tdm_frames(input longint least);
+    if (least > u_tdm.sample_count)
+      least = u_tdm.sample_count;
+    check(u_tdm.frames_compared >= least, $sformatf("%0d TDM frames compared, expected %0d", u_tdm.frames_compared, least));
+  endtask
+
+  // tests
+  task automatic test_hops(input string name, input int hops, input logic [15:0] control);
+    load_case(name);
+    check(hops <= record_count, $sformatf("case %s holds %0d hop records, the run needs %0d", name, record_count, hops));
+    if (hops > record_count)
+      hops = record_count;
+    pulse_reset(20);
+    first_access();
+    reg_write(CTRL, control);
+    wait_capture(0, 1000);
+    for (int hop = 0; hop < hops; hop++)
+      run_hop(hop, hop, 1);
+    expect_tdm_frames((cycle - capture_start) / FRAME_CYCLES - 3);
+    print_latency();
+  endtask
+
+  task automatic test_silence();
+    logic [15:0] seen;
+    load_case("silence");
+    pulse_reset(20);
+    first_access();
+
+    // the first hop is polled with IRQ_EN clear, which run_hop sets once HOP_DONE is seen
+    check(record_count >= 2 && records[RECORD_FIRE] == 0 && records[HOP_WORDS + RECORD_FIRE] == 0,
+          "silence case must hold two hops on which the detector does not fire");
+    reg_write(CTRL, SMOOTH_RESET | RUN | TDM_EN);
+    wait_capture(0, 1000);
+    run_hop(0, 0, 0);
+    run_hop(1, 1, 1);
+
+    // nothing was folded, in the middle of the grid either
+    reg_write(PLANE_INDEX, 16'h0D80);
+    reg_read(PLANE_DATA, seen);
+    reg_read(PLANE_DATA, seen);
+    expect_tdm_frames((cycle - capture_start) / FRAME_CYCLES - 3);
+    print_latency();
+  endtask
+
+  task automatic test_bist_mid_search();
+    longint floor;
+    int starts_before;
+    int irqs_before;
+    logic [13:0] status;
+    logic [15:0] seen;
+
+    load_case("workload");
+    pulse_reset(20);
+    first_access();
+    reg_write(CTRL, SMOOTH_RESET | RUN | VAD_FORCE | TDM_EN | IRQ_EN);
+    wait_capture(0, 1000);
+
+    // into the first hop's search
+    floor = capture_start + HOP_CYCLES;
+    wait_until_cycle(floor + 120000);
+    shadow[STATUS] = BUSY;
+    shadow[HOP_COUNT] = 1;
+    reg_dump(STATUS, 2);
+    irqs_before = irq_count;
+
+    tap_start();
+    starts_before = capture_starts;
+    mbist_run(ALL_MACROS, 28800, 33000);
+
+    // the hop in flight is dropped
+    check(irq_count == irqs_before && irq === 1'b0, "interrupt raised for the hop that BIST cut");
+    plane_zero = 1;
+    plane_stable = 1;
+    shadow[STATUS] = FRESH;
+    shadow[HOP_COUNT] = 16'h0;
+    known[STATUS] = 1;
+    known[HOP_COUNT] = 1;
+    reg_dump(ID, PEAK_HEIGHT + PAIRS);
+    reg_write(STATUS, FRESH);
+    reg_expect(STATUS, 16'h0);
+
+    // the stimulus restarts with the clocks, so the next hop is the model's first
+    run_hop(0, 0, 1);
+    check(irq_count == irqs_before + 1, "interrupt count after the restart");
+    expect_tdm_frames((cycle - capture_start) / FRAME_CYCLES - 3);
+    print_latency();
+  endtask
+
+  task automatic test_jtag();
+    logic [13:0] status;
+    logic [15:0] seen;
+    int starts_before;
+
+    load_case("workload");
+    pulse_reset(20);
+    first_access();
+    reg_write(VAD_ENERGY_TH, 16'h1234);
+    reg_write(VAD_SPREAD_TH, 16'h4321);
+    reg_write(PLANE_INDEX, 16'h0A10);
+    wait_capture(0, 1000);
+    enable_tdm(16'h0050);
+    wait_frames(2);
+
+    // identification and bypass
+    u_jtag.trst_n = 1'b1;
+    #50;
+    expect_idcode();
+    u_jtag.reset_by_tms();
+    expect_idcode();
+    load_instruction(IR_BYPASS);
+    expect_bypass();
+    load_instruction(4'b0010);
+    expect_bypass();
+    load_instruction(4'b1110);
+    expect_bypass();
+    load_instruction(IR_IDCODE);
+    expect_idcode();
+
+    // memory BIST on all macros
+    mbist_run(ALL_MACROS, 28800, 33000);
+    plane_zero = 1;
+    shadow[STATUS] = FRESH;
+    shadow[HOP_COUNT] = 16'h0;
+    reg_dump(ID, PEAK_HEIGHT + PAIRS);
+    reg_write(STATUS, FRESH);
+    reg_expect(STATUS, 16'h0);
+    wait_frames(2);
+
+    // one macro alone: the other groups are skipped
+    mbist_control(1'b0, ALL_MACROS);
+    wait_cycles(2000);
+    mbist_run(FIRH_ONLY, 640, 2000);
+    reg_expect(STATUS, FRESH);
+    reg_write(STATUS, FRESH);
+
+    // RUN falling ends BIST early
+    mbist_control(1'b0, ALL_MACROS);
+    wait_cycles(2000);
+    starts_before = capture_starts;
+    mbist_control(1'b1, ALL_MACROS);
+    wait_cycles(3000);
+    check(pdm_stopped, "PDM clocks running during BIST");
+    mbist_control(1'b0, ALL_MACROS);
+    expect_early_restart(starts_before);
+    load_instruction(IR_MBIST_STATUS);
+    mbist_status(status);
+    check(status[13] === 1'b0, "MBIST_STATUS.DONE set after BIST ended early");
+    reg_expect(STATUS, FRESH);
+    reg_write(STATUS, FRESH);
+    wait_frames(2);
+
+    // scan mode entered and left through the TAP; the core's state is undefined after test mode, so a reset follows
+    load_instruction(IR_SCAN_MODE);
+    expect_bypass();
+    load_instruction(IR_BYPASS);
+    wait_cycles(100);
+    starts_before = capture_starts;
+    pulse_reset(20);
+    first_access();
+    reg_expect(CTRL, 16'h0020);
+    reg_expect(VAD_ENERGY_TH, 16'h2000);
+    wait_capture(starts_before, 1000);
+    enable_tdm(16'h0050);
+    u_jtag.trst_n = 1'b0;
+    wait_frames(2);
+  endtask
+
+  task automatic test_reset_jtag();
+    logic [63:0] data_out;
+    logic [13:0] status;
+    logic [15:0] seen;
+    int stops_before;
+    int starts_before;
+
+    load_case("workload");
+    pulse_reset(20);
+    first_access();
+    reg_write(CTRL, 16'h0041);
+
+    // rst_n alone, the TAP held in reset and TCK idle, scan inputs toggling
+    fork
+      begin
+        for (int step = 0; step < 1500; step++) begin
+          #37;
+          scan_in = $urandom;
+          scan_en = $urandom;
+        end
+        scan_en = 1'b0;
+        scan_in = 6'b0;
+      end
+      begin
+        pulse_reset(20);
+        first_access();
+        reg_dump(ID, PEAK_HEIGHT + PAIRS);
+        stops_before = pdm_stops;
+        wait_capture(0, 1000);
+        reg_write(CTRL, 16'h0041);
+        reg_expect(CTRL, 16'h0041);
+      end
+    join
+    wait_cycles(3000);
+    check(pdm_stops == stops_before, "PDM clocks stopped after rst_n with the TAP in reset");
+
+    // TAP reset in the middle of a data scan
+    tap_start();
+    load_instruction(IR_MBIST_CTRL);
+    u_jtag.enter_shift(1'b0);
+    u_jtag.shift(7, 64'h3FFF, 1'b0, data_out);
+    u_jtag.assert_trst(60.0);
+    expect_idcode();
+    load_instruction(IR_BYPASS);
+    expect_bypass();
+    wait_cycles(3000);
+    check(pdm_stops == stops_before, "BIST started by a cut MBIST_CTRL scan");
+    reg_expect(CTRL, 16'h0041);
+
+    // five TCK periods with TMS high in the middle of an instruction scan
+    u_jtag.enter_shift(1'b1);
+    u_jtag.shift(2, 64'h0, 1'b0, data_out);
+    u_jtag.reset_by_tms();
+    expect_idcode();
+
+    // TAP reset during BIST: the run level falls and BIST ends early
+    starts_before = capture_starts;
+    mbist_control(1'b1, ALL_MACROS);
+    wait_cycles(2000);
+    check(pdm_stopped, "PDM clocks running during BIST");
+    u_jtag.assert_trst(60.0);
+    expect_idcode();
+    expect_early_restart(starts_before);
+    reg_expect(STATUS, FRESH);
+    load_instruction(IR_MBIST_STATUS);
+    mbist_status(status);
+    check(status[13] === 1'b0, "MBIST_STATUS.DONE set after BIST ended by the TAP reset");
+    reg_write(STATUS, FRESH);
+    reg_expect(CTRL, 16'h0041);
+
+    // rst_n leaves the TAP and its instruction alone
+    load_instruction(IR_BYPASS);
+    starts_before = capture_starts;
+    stops_before = pdm_stops;
+    pulse_reset(20);
+    first_access();
+    expect_bypass();
+    wait_capture(starts_before, 1000);
+    reg_expect(STATUS, 16'h0);
+    wait_cycles(3000);
+    check(pdm_stops == stops_before, "PDM clocks stopped after rst_n with the TAP running");
+    u_jtag.trst_n = 1'b0;
+    reg_dump(ID, PEAK_HEIGHT + PAIRS);
+  endtask
+
+  task automatic test_reset_core();
+    logic [15:0] seen;
+    int starts_before;
+
+    load_case("workload");
+    pulse_reset(20);
+    first_access();
+    reg_write(VAD_ENERGY_TH, 16'h0F0F);
+    wait_capture(0, 1000);
+    enable_tdm(SMOOTH_RESET);
+    wait_frames(2);
+
+    // rst_n in the middle of a burst, with TDM running; the words after the release are ignored
+    for (int i = 0; i < 8; i++)
+      u_spi.tx[i] = 16'hA5C3 ^ (16'h1111 * i);
+    starts_before = capture_starts;
+    fork
+      u_spi.write_words(7'h01, 8);
+      begin
+        #(50.0 * 44 + 12.0);
+        pulse_reset(6);
+        u_spi.miso_unchecked = 1;
+      end
+    join
+    u_spi.miso_unchecked = 0;
+    reg_dump(ID, PEAK_HEIGHT + PAIRS);
+    wait_capture(starts_before, 1000);
+    reg_expect(STATUS, 16'h0);
+
+    // an access in the first cycle the interface allows after the release
+    starts_before = capture_starts;
+    pulse_reset(3);
+    first_access();
+    reg_write(CTRL, SMOOTH_RESET | TDM_EN);
+    reg_expect(CTRL, SMOOTH_RESET | TDM_EN);
+    wait_capture(starts_before, 1000);
+    wait_frames(3);
+    reg_dump(ID, PEAK_HEIGHT + PAIRS);
+  endtask
+
+  task automatic test_reset_spi();
+    logic [15:0] seen;
+
+    load_case("workload");
+    pulse_reset(20);
+    first_access();
+    wait_cycles(600);
+    reg_dump(ID, PEAK_HEIGHT + PAIRS);
+
+    // spi_cs_n high in the middle of a word: that word is lost, the one before it is kept
+    u_spi.tx[0] = 16'h1111;
+    u_spi.tx[1] = 16'h2222;
+    u_spi.gap = 55.0;
+    u_spi.frame(1'b0, VAD_ENERGY_TH, 2, 8 + 16 + 9, 1'b0);
+    shadow[VAD_ENERGY_TH] = 16'h1111;
+    reg_write(VAD_SPREAD_TH, 16'h3333);
+    u_spi.gap = 100.0;
+    reg_dump(ID, 16);
+
+    // in the command byte
+    u_spi.gap = 55.0;
+    u_spi.frame(1'b0, VAD_ENERGY_TH, 1, 5, 1'b0);
+    reg_read(VAD_ENERGY_TH, seen);
+
+    // in read data, after one whole word
+    u_spi.frame(1'b1, VAD_ENERGY_TH, 2, 16 + 16 + 7, 1'b0);
+    check_word("VAD_ENERGY_TH before the cut", u_spi.rx[0], 16'h1111);
+    reg_read(VAD_SPREAD_TH, seen);
+
+    // in the turnaround byte
+    u_spi.frame(1'b1, ID, 1, 12, 1'b0);
+    reg_read(ID, seen);
+
+    // one bit short of a word, then at the rising edge of its last bit
+    u_spi.tx[0] = 16'h4444;
+    u_spi.frame(1'b0, VAD_ENERGY_TH, 1, 8 + 15, 1'b0);
+    reg_read(VAD_ENERGY_TH, seen);
+    reg_write(VAD_ENERGY_TH, 16'h5555, 1);
+    reg_read(VAD_ENERGY_TH, seen);
+    u_spi.gap = 100.0;
+
+    reg_dump(ID, 128);
+  endtask
+
+  task automatic test_spi();
+    logic [15:0] seen;
+    logic [15:0] values [4] = '{16'hFFFF, 16'h0000, 16'hA5A5, 16'h5A5A};
+
+    load_case("workload");
+    pulse_reset(20);
+    first_access();
+    wait_cycles(600);
+
+    // reset values, and a read burst across the top of the map
+    reg_dump(ID, 128);
+    reg_dump(7'h70, 32);
+
+    // writes and read-backs
+    foreach (values[i]) begin
+      reg_write(CTRL, values[i]);
+      reg_read(CTRL, seen);
+      reg_write(VAD_ENERGY_TH, values[i]);
+      reg_read(VAD_ENERGY_TH, seen);
+      reg_write(VAD_SPREAD_TH, ~values[i]);
+      reg_read(VAD_SPREAD_TH, seen);
+      reg_write(PLANE_INDEX, values[i] & 16'h1FFF);
+      reg_read(PLANE_INDEX, seen);
+    end
+    reg_write(CTRL, SMOOTH_RESET);
+
+    // PLANE_DATA reads advance the lag and wrap within the pair
+    reg_write(PLANE_INDEX, 16'h0AFF);
+    reg_read(PLANE_DATA, seen);
+    reg_read(PLANE_INDEX, seen);
+    reg_write(PLANE_INDEX, 16'h1F05);
+    reg_read(PLANE_INDEX, seen);
+    reg_read(PLANE_DATA, seen);
+    reg_read(PLANE_INDEX, seen);
+
+    // read-only and unmapped addresses ignore writes, and STATUS bits are only cleared
+    for (int i = 0; i < 256; i++)
+      u_spi.tx[i] = 16'hFFFF;
+    reg_write(ID, 16'hFFFF);
+    reg_write(STATUS, 16'hFFFF);
+    reg_write_burst(HOP_COUNT, 3);
+    reg_write_burst(VAD_ENERGY, 4);
+    reg_write(PLANE_DATA, 16'hFFFF);
+    reg_write_burst(7'h0E, 2);
+    reg_write_burst(PEAK_LAG, 7'h7F - PEAK_LAG + 1);
+    reg_dump(ID, 128);
+
+    // odd and even bursts, each followed by a check of every register
+    u_spi.tx[0] = 16'h0123;
+    u_spi.tx[1] = 16'h4567;
+    u_spi.tx[2] = 16'h89AB;
+    reg_write_burst(HOP_LATENCY_HI, 3);
+    reg_dump(ID, 128);
+    u_spi.tx[0] = 16'hCDEF;
+    u_spi.tx[1] = 16'h0F1E;
+    u_spi.tx[2] = 16'h2D3C;
+    u_spi.tx[3] = 16'h4B5A;
+    reg_write_burst(VAD_ENERGY_TH, 4);
+    reg_dump(ID, 128);
+    u_spi.tx[0] = 16'h6978;
+    u_spi.tx[1] = 16'h1B27;
+    reg_write_burst(7'h0B, 2);
+    reg_dump(ID, 128);
+
+    // address wrap from 127 to 0
+    u_spi.tx[0] = 16'h1234;
+    u_spi.tx[1] = 16'h5678;
+    u_spi.tx[2] = 16'h9ABC;
+    u_spi.tx[3] = 16'h0041;
+    reg_write_burst(7'h7E, 4);
+    reg_dump(ID, 128);
+
+    // chip select half an SCK period after the last rising edge
+    reg_write(VAD_SPREAD_TH, 16'h3C5A, 1);
+    reg_read(VAD_SPREAD_TH, seen);
+    reg_read(ID, seen);
+    reg_write(CTRL, 16'h0022, 1);
+    reg_read(CTRL, seen);
+    reg_read(ID, seen);
+    reg_dump(ID, 128);
+    u_spi.tx[0] = 16'h7777;
+    u_spi.tx[1] = 16'h8888;
+    u_spi.tx[2] = 16'h9999;
+    reg_write_burst(HOP_LATENCY_HI, 3, 1);
+    reg_dump(ID, 128);
+    u_spi.tx[0] = 16'hAAAA;
+    u_spi.tx[1] = 16'h0BBB;
+    reg_write_burst(VAD_SPREAD_TH, 2, 1);
+    reg_dump(ID, 128);
+  endtask
+
+  // sequence
+  string test_name = "workload";
+  int hops = 0;
+  longint watchdog_cycles = 0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("hops=%d", hops));
+    case (test_name)
+      "workload": watchdog_cycles = 3 * HOP_CYCLES + 700000;
+      "tone": watchdog_cycles = 4 * HOP_CYCLES + 700000;
+      "silence": watchdog_cycles = 3 * HOP_CYCLES + 300000;
+      "bist_mid_search": watchdog_cycles = 2 * HOP_CYCLES + 900000;
+      default: watchdog_cycles = 600000;
+    endcase
+    if (hops > 0)
+      watchdog_cycles += longint'(hops) * HOP_CYCLES;
+    $display("test %s, clk_in period %0.3f ns", test_name, period_ns);
+
+    case (test_name)
+      "workload": test_hops("workload", hops > 0 ? hops : 2, SMOOTH_RESET | RUN | VAD_FORCE | TDM_EN | IRQ_EN);
+      "tone": test_hops("tone", hops > 0 ? hops : 3, SMOOTH_RESET | RUN | VAD_FORCE | TDM_EN | IRQ_EN);
+      "silence": test_silence();
+      "bist_mid_search": test_bist_mid_search();
+      "jtag": test_jtag();
+      "reset_jtag": test_reset_jtag();
+      "reset_core": test_reset_core();
+      "reset_spi": test_reset_spi();
+      "spi": test_spi();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    if (failures == 0 && passes > 20) begin
+      $display("%0d checks passed", passes);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures, %0d checks passed", failures, passes);
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    wait (watchdog_cycles > 0);
+    #(watchdog_cycles * period_ns);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    $finish;
+  end
+
+endmodule
