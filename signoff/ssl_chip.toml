@@ -141,3 +141,18 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# layout views; the pad and bond-pad views join the kit's cells
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef"]
+
+[files]
+synth = "build/synth/ssl_chip.v"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"
