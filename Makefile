@@ -4,7 +4,7 @@ include flow/Makefile.flow
 SIGNOFF_CONFIG := signoff/ssl_chip.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci model_test cases cases_check function early signoff unit_corr placed_equivalence runs_picture
+.PHONY: all ci model_test cases cases_check function early signoff unit_corr placed_equivalence runs_picture pad_list
 
 all: place
 
@@ -59,3 +59,7 @@ unit_corr:
 # the small layout picture kept in runs/
 runs_picture: $(PNR_DIR)/3_place.png
 	convert $(PNR_DIR)/3_place.png -resize 480x480 -colors 64 runs/placed.png
+
+# the pad list and pin order, generated from the floorplan
+pad_list: $(PNR_DIR)/1_floorplan.def
+	python3 flow/pad_list.py flow/settings.tcl $(PNR_DIR)/1_floorplan.def doc/pads.rst
