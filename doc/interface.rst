@@ -222,7 +222,7 @@ Unlisted addresses read as zero and ignore writes. Writes to read-only registers
      - PLANE_INDEX
      - RW
      - 0x0000
-     - bits 12 to 8 pair (0 to 27), bits 7 to 0 lag; values of pair above 27 read back as written and select pair 27
+     - bits 12 to 8 pair (0 to 27), bits 7 to 0 lag, bits 15 to 13 read as zero; values of pair above 27 read back as written and select pair 27
    * - 0x0D
      - PLANE_DATA
      - R
@@ -289,7 +289,7 @@ The TAP follows IEEE 1149.1: controller, 4-bit instruction register, BYPASS and 
      - BYPASS; test mode is on while this instruction is in the instruction register
    * - 1000
      - MBIST_CTRL
-     - 14 bits: bit 13 RUN, bits 12 to 0 macro select
+     - 14 bits: bit 13 RUN, bits 12 to 0 macro select; Capture-DR loads the values last updated
    * - 1001
      - MBIST_STATUS
      - 14 bits, read only: bit 13 DONE, bits 12 to 0 FAIL

@@ -21,7 +21,6 @@ module jtag_driver (
   } tap_state_t;
 
   tap_state_t state = TEST_LOGIC_RESET;
-  realtime last_update = 0.0;
   bit enable_unchecked = 1;
 
   // the board's pull-down holds trst_n low from power-up; a falling edge just after time zero lets the
@@ -85,8 +84,6 @@ module jtag_driver (
     #(HALF - INPUT_DELAY - 2.0) tck = 1'b1;
     if (trst_n === 1'b1)
       state = next_state(state, select);
-    if (state == UPDATE_DR || state == UPDATE_IR)
-      last_update = $realtime;
     at_rise = tdo;
     #HALF;
     sampled = tdo;

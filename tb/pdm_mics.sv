@@ -3,22 +3,21 @@
 module pdm_mics #(
   parameter int FIRST_PAD = 0
 ) (
-  input  wire        pdm_clk,
   output logic [1:0] pdm_data
 );
 
   import ssl_tb_pkg::*;
 
   // a pause this long restarts the frame count, as after reset or memory BIST
-  localparam realtime RESTART_GAP = 2000.0;
-  localparam realtime INVALID_FROM = 10.0;
-  localparam realtime VALID_FROM = 85.0;
+  localparam int RESTART_CYCLES = 250;
 
   logic [7:0] frames [0:MAX_FRAMES-1];
   int frame_count = 1;
   int frame = 0;
-  int starts = 0;
-  realtime last_edge = -1.0e9;
+  logic previous_clock = 1'b0;
+  bit rising = 0;
+  int since_edge = 1000;
+  int idle = 1000000;
   logic [7:0] bits = '0;
 
   initial pdm_data = 2'b00;
@@ -35,26 +34,30 @@ module pdm_mics #(
     return pads;
   endfunction
 
-  // microphone B launches frame n after the rising edge of period n
-  // the pad carries the inverted bit until the data is due, so a wrong sampling phase corrupts the samples
-  always @(posedge pdm_clk) begin
-    if ($realtime - last_edge > RESTART_GAP) begin
-      frame = 0;
-      starts++;
+  // called at every falling edge of clk_in, the nth of them lying n - 1/2 periods after the launching edge
+  // microphone B launches frame n after the rising edge of period n, microphone A after its falling edge
+  // the pad carries the inverted bit from invalid_at to valid_at, so a wrong sampling phase corrupts the samples
+  function automatic void step(logic clock, int invalid_at, int valid_at);
+    if ((clock === 1'b1 || clock === 1'b0) && clock !== previous_clock) begin
+      if (clock === 1'b1) begin
+        if (idle > RESTART_CYCLES)
+          frame = 0;
+        else
+          frame++;
+        bits = frames[frame % frame_count];
+      end
+      rising = clock;
+      since_edge = 1;
+      idle = 1;
     end else begin
-      frame++;
+      since_edge++;
+      idle++;
     end
-    last_edge = $realtime;
-    bits = frames[frame % frame_count];
-    #INVALID_FROM pdm_data = ~microphones(bits, 1'b1);
-    #(VALID_FROM - INVALID_FROM) pdm_data = microphones(bits, 1'b1);
-  end
-
-  // microphone A launches frame n after the falling edge of period n
-  always @(negedge pdm_clk) begin
-    last_edge = $realtime;
-    #INVALID_FROM pdm_data = ~microphones(bits, 1'b0);
-    #(VALID_FROM - INVALID_FROM) pdm_data = microphones(bits, 1'b0);
-  end
+    if (since_edge == invalid_at)
+      pdm_data = ~microphones(bits, rising);
+    if (since_edge == valid_at)
+      pdm_data = microphones(bits, rising);
+    previous_clock = clock;
+  endfunction
 
 endmodule

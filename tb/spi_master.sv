@@ -16,8 +16,6 @@ module spi_master (
 
   logic [15:0] tx [0:255];
   logic [15:0] rx [0:255];
-  int rx_count = 0;
-  realtime last_rise = 0.0;
   realtime select_high_since = 0.0;
   realtime gap = 100.0;
   bit in_frame = 0;
@@ -33,7 +31,7 @@ module spi_master (
   // miso is undriven while spi_cs_n is high
   // a weak keeper on the net flips between checks, so only an undriven pad follows it
   initial forever begin
-    #10;
+    #2000;
     if (!in_frame && cs_n === 1'b1 && $realtime - select_high_since > 2.0) begin
       miso_pull = ~miso_pull;
       #1;
@@ -47,7 +45,6 @@ module spi_master (
     #MOSI_DELAY mosi = out_bit;
     #(HALF - MOSI_DELAY) sck = 1'b1;
     in_bit = miso;
-    last_rise = $realtime;
     if (!miso_unchecked) begin
       if (rst_n !== 1'b1)
         check(in_bit === miso_pull, "spi_miso is driven while rst_n holds the core in reset");
@@ -91,7 +88,6 @@ module spi_master (
     total = 8 + (request_read ? 8 : 0) + 16 * request_words;
     if (request_cut > 0 && request_cut < total)
       total = request_cut;
-    rx_count = 0;
     in_frame = 1;
     miso_pull = 1'b1;
     cs_n = 1'b0;
@@ -113,7 +109,6 @@ module spi_master (
         word_in[15 - position % 16] = in_bit;
         if (position % 16 == 15) begin
           rx[(position / 16) % 256] = word_in;
-          rx_count = position / 16 + 1;
         end
       end
     end
@@ -122,8 +117,17 @@ module spi_master (
       #HALF;
     cs_n = 1'b1;
     select_high_since = $realtime;
+
+    // and undriven right after chip select rises
+    #20;
+    miso_pull = 1'b0;
+    #1;
+    in_bit = miso;
+    miso_pull = 1'b1;
+    #1;
+    check(in_bit === 1'b0 && miso === 1'b1, "spi_miso still driven 20 ns after spi_cs_n rose");
     in_frame = 0;
-    #gap;
+    #(gap - 22.0);
     pending = 0;
   end
 

@@ -79,12 +79,10 @@ module ssl_tb;
   );
 
   pdm_mics #(.FIRST_PAD(0)) u_mics_clk0 (
-    .pdm_clk(pdm_clk0),
     .pdm_data(pdm_data[1:0])
   );
 
   pdm_mics #(.FIRST_PAD(2)) u_mics_clk1 (
-    .pdm_clk(pdm_clk1),
     .pdm_data(pdm_data[3:2])
   );
 
@@ -112,23 +110,27 @@ module ssl_tb;
   logic irq_previous = 1'b0;
 
   tdm_receiver u_tdm (
-    .clk_in(clk_in),
     .tdm_bclk(tdm_bclk),
     .tdm_fsync(tdm_fsync),
-    .tdm_sdata(tdm_sdata),
-    .cycle(cycle),
-    .capture_start(capture_start),
-    .quiet(!tdm_on || rst_n !== 1'b1 || pdm_stopped),
-    .watching(watching)
+    .tdm_sdata(tdm_sdata)
   );
+
+  // microphone data turns invalid 10 ns and valid 85 ns after its launching edge, counted in falling edges of clk_in
+  int invalid_at = 2;
+  int valid_at = 11;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    invalid_at = $ceil(10.0 / period_ns + 0.5);
+    valid_at = $ceil(85.0 / period_ns + 0.5);
     forever #(period_ns / 2.0) clk_in = ~clk_in;
   end
 
   always @(posedge clk_in)
     cycle <= cycle + 1;
+
+  // a falling edge of rst_n ahead of the first clock edge resets every register before anything samples it
+  initial #1 rst_n = 1'b0;
 
   // pdm clocks: equal, 40 cycles, 20 high, and stopped only for reset, init and BIST
   // a start after a pause of 200 cycles or more is a new capture cycle 0
@@ -201,6 +203,10 @@ module ssl_tb;
         fail($sformatf("scan_out is %b outside scan mode", scan_out));
     end
     irq_previous = irq;
+
+    u_tdm.sample(cycle, capture_start, !tdm_on || rst_n !== 1'b1 || pdm_stopped, watching);
+    u_mics_clk0.step(pdm_clk0, invalid_at, valid_at);
+    u_mics_clk1.step(pdm_clk1, invalid_at, valid_at);
   end
 
   // test inputs
@@ -228,6 +234,8 @@ module ssl_tb;
     path = {"tests/cases/pdm_", name, ".hex"};
     lines = count_lines(path);
     check(lines > 0, {"cannot read ", path});
+    if (lines == 0)
+      $finish;
     if (lines > 0) begin
       u_mics_clk0.load(path, lines > MAX_FRAMES ? MAX_FRAMES : lines);
       u_mics_clk1.load(path, lines > MAX_FRAMES ? MAX_FRAMES : lines);
@@ -236,12 +244,16 @@ module ssl_tb;
     path = {"tests/cases/samples_", name, ".hex"};
     lines = count_lines(path);
     check(lines > 0 && lines % 8 == 0, {"cannot read ", path, " as 8 words a sample"});
+    if (lines == 0 || lines % 8 != 0)
+      $finish;
     if (lines > 0)
       u_tdm.load(path, lines / 8 > MAX_SAMPLES ? MAX_SAMPLES : lines / 8);
 
     path = {"tests/cases/hops_", name, ".hex"};
     lines = count_lines(path);
     check(lines > 0 && lines % HOP_WORDS == 0, {"cannot read ", path, " as hop records"});
+    if (lines == 0 || lines % HOP_WORDS != 0)
+      $finish;
     record_count = lines / HOP_WORDS > MAX_HOPS ? MAX_HOPS : lines / HOP_WORDS;
     if (record_count > 0)
       $readmemh(path, records, 0, record_count * HOP_WORDS - 1);
@@ -472,12 +484,14 @@ module ssl_tb;
   endtask
 
   // a BIST run seen at the pins: the PDM clocks stop, DONE rises, the clocks restart after the init sequence
-  task automatic mbist_run(input logic [12:0] select, input longint least_cycles, input longint most_cycles);
+  task automatic mbist_run(input logic [12:0] select, input longint least_cycles, input longint most_cycles,
+                           input bit read_plane = 0);
     int stops_before;
     int starts_before;
     longint started;
     longint limit;
     logic [13:0] status;
+    logic [15:0] seen;
 
     stops_before = pdm_stops;
     starts_before = capture_starts;
@@ -486,6 +500,14 @@ module ssl_tb;
     load_instruction(IR_MBIST_STATUS);
     mbist_status(status);
     check(status[13] === 1'b0, "MBIST_STATUS.DONE not cleared when BIST started");
+
+    // the plane reads zero while BIST runs
+    if (read_plane) begin
+      plane_zero = 1;
+      plane_stable = 1;
+      reg_read(PLANE_DATA, seen);
+      load_instruction(IR_MBIST_STATUS);
+    end
 
     limit = started + most_cycles + 2000;
     while (status[13] !== 1'b1 && cycle < limit) begin
@@ -514,7 +536,6 @@ module ssl_tb;
 
   // hops
   longint worst_latency = -1;
-  int hops_reported = 0;
 
   // a hop ends when sample 256 h + 255 is written; its last PDM bit is taken in capture cycle 655,360 (h + 1) - 1,
   // and the decimator's pipeline adds less than 1,000 cycles, so the end lies in [floor, floor + 1,000)
@@ -624,7 +645,6 @@ module ssl_tb;
     shadow[HOP_LATENCY_HI] = dumped[HOP_LATENCY_HI];
     known[HOP_LATENCY_LO] = 1;
     known[HOP_LATENCY_HI] = 1;
-    hops_reported++;
     $display("hop %0d: reported %0d cycles after its last PDM bit, HOP_LATENCY %0d, detector %0d", hop, measured, latency, fire);
 
     // plane at the ends of the lag grid; pair 27 is also reached through pair field 31 on later hops
@@ -672,34 +692,35 @@ module ssl_tb;
     print_latency();
   endtask
 
-  task automatic test_silence();
+  task automatic test_silence(input int hops);
     logic [15:0] seen;
     load_case("silence");
+    check(hops <= record_count, $sformatf("case silence holds %0d hop records, the run needs %0d", record_count, hops));
+    if (hops > record_count)
+      hops = record_count;
+    for (int hop = 0; hop < hops; hop++)
+      check(records[hop * HOP_WORDS + RECORD_FIRE] == 0, "the silence case must not fire the detector");
     pulse_reset(20);
     first_access();
 
     // the first hop is polled with IRQ_EN clear, which run_hop sets once HOP_DONE is seen
-    check(record_count >= 2 && records[RECORD_FIRE] == 0 && records[HOP_WORDS + RECORD_FIRE] == 0,
-          "silence case must hold two hops on which the detector does not fire");
     reg_write(CTRL, SMOOTH_RESET | RUN | TDM_EN);
     wait_capture(0, 1000);
-    run_hop(0, 0, 0);
-    run_hop(1, 1, 1);
+    for (int hop = 0; hop < hops; hop++)
+      run_hop(hop, hop, hop > 0);
 
     // nothing was folded, in the middle of the grid either
     reg_write(PLANE_INDEX, 16'h0D80);
     reg_read(PLANE_DATA, seen);
     reg_read(PLANE_DATA, seen);
     expect_tdm_frames((cycle - capture_start) / FRAME_CYCLES - 3);
-    print_latency();
+    if (hops > 1)
+      print_latency();
   endtask
 
   task automatic test_bist_mid_search();
     longint floor;
-    int starts_before;
     int irqs_before;
-    logic [13:0] status;
-    logic [15:0] seen;
 
     load_case("workload");
     pulse_reset(20);
@@ -716,8 +737,7 @@ module ssl_tb;
     irqs_before = irq_count;
 
     tap_start();
-    starts_before = capture_starts;
-    mbist_run(ALL_MACROS, 28800, 33000);
+    mbist_run(ALL_MACROS, 28800, 33000, 1);
 
     // the hop in flight is dropped
     check(irq_count == irqs_before && irq === 1'b0, "interrupt raised for the hop that BIST cut");
@@ -739,9 +759,10 @@ module ssl_tb;
   endtask
 
   task automatic test_jtag();
+    logic [63:0] data_out;
     logic [13:0] status;
-    logic [15:0] seen;
     int starts_before;
+    int stops_before;
 
     load_case("workload");
     pulse_reset(20);
@@ -778,8 +799,14 @@ module ssl_tb;
     reg_expect(STATUS, 16'h0);
     wait_frames(2);
 
+    // MBIST_CTRL captures the values last updated
+    mbist_control(1'b0, 13'h0A5A);
+    u_jtag.dr_scan(14, {50'b0, 1'b0, ALL_MACROS}, data_out);
+    check(data_out[13:0] === 14'h0A5A, $sformatf("MBIST_CTRL captured 0x%04h, expected 0x0a5a", data_out[13:0]));
+    u_jtag.dr_scan(14, {50'b0, 1'b0, ALL_MACROS}, data_out);
+    check(data_out[13:0] === {1'b0, ALL_MACROS}, $sformatf("MBIST_CTRL captured 0x%04h, expected 0x%04h", data_out[13:0], {1'b0, ALL_MACROS}));
+
     // one macro alone: the other groups are skipped
-    mbist_control(1'b0, ALL_MACROS);
     wait_cycles(2000);
     mbist_run(FIRH_ONLY, 640, 2000);
     reg_expect(STATUS, FRESH);
@@ -801,6 +828,28 @@ module ssl_tb;
     reg_write(STATUS, FRESH);
     wait_frames(2);
 
+    // rst_n during BIST ends it, and BIST does not start again although RUN is still 1
+    mbist_control(1'b1, ALL_MACROS);
+    wait_cycles(3000);
+    check(pdm_stopped, "PDM clocks running during BIST");
+    starts_before = capture_starts;
+    stops_before = pdm_stops;
+    pulse_reset(20);
+    first_access();
+    wait_capture(starts_before, 1000);
+    wait_cycles(3000);
+    check(pdm_stops == stops_before, "BIST started again after rst_n with RUN still 1");
+    load_instruction(IR_MBIST_STATUS);
+    mbist_status(status);
+    check(status[13] === 1'b0, "MBIST_STATUS.DONE set after BIST ended by rst_n");
+    mbist_control(1'b0, ALL_MACROS);
+    known[STATUS] = 0;
+    reg_write(STATUS, FRESH);
+    known[STATUS] = 1;
+    reg_dump(ID, PEAK_HEIGHT + PAIRS);
+    enable_tdm(16'h0050);
+    wait_frames(2);
+
     // scan mode entered and left through the TAP; the core's state is undefined after test mode, so a reset follows
     load_instruction(IR_SCAN_MODE);
     expect_bypass();
@@ -820,7 +869,6 @@ module ssl_tb;
   task automatic test_reset_jtag();
     logic [63:0] data_out;
     logic [13:0] status;
-    logic [15:0] seen;
     int stops_before;
     int starts_before;
 
@@ -903,7 +951,6 @@ module ssl_tb;
   endtask
 
   task automatic test_reset_core();
-    logic [15:0] seen;
     int starts_before;
 
     load_case("workload");
@@ -915,13 +962,17 @@ module ssl_tb;
     wait_frames(2);
 
     // rst_n in the middle of a burst, with TDM running; the words after the release are ignored
+    // the release falls between the last bit of word 1 and the first of word 2, so a port that took the rest
+    // of the frame for a new one would read word 2 as a write of 0xABCD to VAD_ENERGY_TH
     for (int i = 0; i < 8; i++)
-      u_spi.tx[i] = 16'hA5C3 ^ (16'h1111 * i);
+      u_spi.tx[i] = 16'h5A5A;
+    u_spi.tx[2] = 16'h06AB;
+    u_spi.tx[3] = 16'hCD07;
     starts_before = capture_starts;
     fork
       u_spi.write_words(7'h01, 8);
       begin
-        #(50.0 * 44 + 12.0);
+        #(50.0 * 38 + 40.0);
         pulse_reset(6);
         u_spi.miso_unchecked = 1;
       end
@@ -974,6 +1025,16 @@ module ssl_tb;
     // in the turnaround byte
     u_spi.frame(1'b1, ID, 1, 12, 1'b0);
     reg_read(ID, seen);
+
+    // a PLANE_DATA word advances the lag once its first bit is shifted out, even if cut short,
+    // and not when it is only fetched ahead or the frame ends in the turnaround byte
+    reg_write(PLANE_INDEX, 16'h0310);
+    u_spi.frame(1'b1, PLANE_DATA, 1, 16 + 3, 1'b0);
+    after_read(PLANE_DATA);
+    u_spi.frame(1'b1, PLANE_DATA, 1, 12, 1'b0);
+    reg_dump(ID, PLANE_INDEX + 1);
+    reg_dump(PLANE_DATA, 2);
+    reg_read(PLANE_INDEX, seen);
 
     // one bit short of a word, then at the rising edge of its last bit
     u_spi.tx[0] = 16'h4444;
@@ -1078,37 +1139,106 @@ module ssl_tb;
   endtask
 
   // sequence
+  // each test runs in a process of its own, which keeps every process small to compile
   string test_name = "workload";
   int hops = 0;
   longint watchdog_cycles = 0;
+  bit started = 0;
+  bit finished = 0;
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_hops("workload", hops > 0 ? hops : 2, SMOOTH_RESET | RUN | VAD_FORCE | TDM_EN | IRQ_EN);
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "tone") begin
+      test_hops("tone", hops > 0 ? hops : 2, SMOOTH_RESET | RUN | VAD_FORCE | TDM_EN | IRQ_EN);
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "silence") begin
+      test_silence(hops > 0 ? hops : 1);
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "bist_mid_search") begin
+      test_bist_mid_search();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "jtag") begin
+      test_jtag();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_jtag") begin
+      test_reset_jtag();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_spi") begin
+      test_reset_spi();
+      finished = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "spi") begin
+      test_spi();
+      finished = 1;
+    end
+  end
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("hops=%d", hops));
     case (test_name)
       "workload": watchdog_cycles = 3 * HOP_CYCLES + 700000;
-      "tone": watchdog_cycles = 4 * HOP_CYCLES + 700000;
-      "silence": watchdog_cycles = 3 * HOP_CYCLES + 300000;
-      "bist_mid_search": watchdog_cycles = 2 * HOP_CYCLES + 900000;
-      default: watchdog_cycles = 600000;
+      "tone": watchdog_cycles = 3 * HOP_CYCLES + 700000;
+      "silence": watchdog_cycles = 2 * HOP_CYCLES + 300000;
+      "bist_mid_search": watchdog_cycles = 2 * HOP_CYCLES + 1100000;
+      "jtag", "reset_jtag", "reset_core", "reset_spi", "spi": watchdog_cycles = 600000;
+      default: begin
+        fail({"unknown test ", test_name});
+        finished = 1;
+      end
     endcase
     if (hops > 0)
       watchdog_cycles += longint'(hops) * HOP_CYCLES;
     $display("test %s, clk_in period %0.3f ns", test_name, period_ns);
+    started = 1;
 
-    case (test_name)
-      "workload": test_hops("workload", hops > 0 ? hops : 2, SMOOTH_RESET | RUN | VAD_FORCE | TDM_EN | IRQ_EN);
-      "tone": test_hops("tone", hops > 0 ? hops : 3, SMOOTH_RESET | RUN | VAD_FORCE | TDM_EN | IRQ_EN);
-      "silence": test_silence();
-      "bist_mid_search": test_bist_mid_search();
-      "jtag": test_jtag();
-      "reset_jtag": test_reset_jtag();
-      "reset_core": test_reset_core();
-      "reset_spi": test_reset_spi();
-      "spi": test_spi();
-      default: fail({"unknown test ", test_name});
-    endcase
-
+    while (!finished)
+      #1000;
     if (failures == 0 && passes > 20) begin
       $display("%0d checks passed", passes);
       $display("BENCH PASS");

@@ -1,14 +1,9 @@
 `timescale 1ns/1ps
 
 module tdm_receiver (
-  input  wire    clk_in,
-  input  wire    tdm_bclk,
-  input  wire    tdm_fsync,
-  input  wire    tdm_sdata,
-  input  longint cycle,
-  input  longint capture_start,
-  input  bit     quiet,
-  input  bit     watching
+  input  wire tdm_bclk,
+  input  wire tdm_fsync,
+  input  wire tdm_sdata
 );
 
   import ssl_tb_pkg::*;
@@ -18,7 +13,6 @@ module tdm_receiver (
 
   // frames compared against the model, and the first frame seen after output resumed
   int frames_compared = 0;
-  int frames_beyond = 0;
   longint resumed_frame_cycle = -1;
 
   logic previous_bclk = 1'b0;
@@ -42,10 +36,8 @@ module tdm_receiver (
     logic [31:0] slot;
     longint sample;
     sample = frame_number - 2;
-    if (sample >= sample_count) begin
-      frames_beyond++;
+    if (sample >= sample_count)
       return;
-    end
     for (int microphone = 0; microphone < 8; microphone++) begin
       expected = sample < 0 ? 32'h0 : {samples[8 * sample + microphone], 16'h0};
       slot = received[255 - 32 * microphone -: 32];
@@ -57,7 +49,9 @@ module tdm_receiver (
   endfunction
 
   // outputs settle after each clk_in rising edge, so they are read at the falling edge
-  always @(negedge clk_in) begin
+  // the PDM monitor calls this in its own process once it has updated capture_start and
+  // the stop flag, because a separate process on the same edge may run before it
+  function automatic void sample(longint cycle, longint capture_start, bit quiet, bit watching);
     longint capture_cycle;
     capture_cycle = cycle - capture_start;
 
@@ -130,6 +124,6 @@ module tdm_receiver (
     previous_bclk = tdm_bclk;
     previous_fsync = tdm_fsync;
     previous_sdata = tdm_sdata;
-  end
+  endfunction
 
 endmodule
