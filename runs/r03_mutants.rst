@@ -1,0 +1,51 @@
+Mutants
+=======
+
+The mutants check (``signoff run --only mutants``, 30 mutants over all modules and 20 more in control logic, the tool's default draw) first stopped before drawing: with no mutant on, every run that timed a hop failed on the RTL as the check reads it. The failing line was "TDM outputs are not low while TDM is off", with tdm_bclk rising at a capture cycle that was not a multiple of 10.
+
+The cause was in the bench. Two processes ran at the same falling edge of clk_in: the one that tracks the PDM clocks and sets the capture start, and the TDM receiver, which reads it. With TDM_EN written during the init sequence, tdm_bclk and pdm_clk rise at the same edge, capture cycle 0, so the outcome depended on the simulator's order of the two processes. The plain RTL build happened to order them the safe way. The receiver now samples from the tracking process, after it.
+
+With that fixed, the check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Proved equivalent
+     - Bar
+   * - all modules
+     - 27 of 30 (90%)
+     - 2
+     - 85%
+   * - control logic
+     - 17 of 20 (85%)
+     - 1
+     - 70%
+
+The survivors stand as weaknesses of the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Why no run fails
+   * - 8
+     - sample_store, stage_odd2_q stuck at 1
+     - not analysed yet
+   * - 15
+     - fft_engine, clock gate enable stuck at 1
+     - only power changes; the check's proof did not finish
+   * - 31
+     - cordic_polar, rotation 3, bit 22 of x_mid stuck at 0
+     - needs a magnitude above 2^22 at that rotation, which no case reaches; a case with a louder tone would
+   * - 92
+     - plane_update, fold_write inverted as the enable of fold_pair
+     - not analysed yet
+   * - 97
+     - regs, decision_valid inverted as the enable of the latched spread
+     - the detector holds its output after the decision, so latching it every other cycle gives the same value
+   * - 105
+     - fft_engine, a constant in the BIST branch of multiply_valid_q
+     - not analysed yet
