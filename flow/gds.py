@@ -1,0 +1,245 @@
+import re
+import sys
+import time
+
+import klayout.db as db
+
+start = time.time()
+
+
+def say(text):
+    print(f"gds: {text}, after {time.time() - start:.0f} s", flush=True)
+
+
+def argument(name, default=None):
+    value = globals().get(name, default)
+    if value is None:
+        sys.exit(f"gds: -rd {name}=... is missing")
+    return value
+
+
+def um(value):
+    return round(value * 1000)
+
+
+# merge
+# each placed cell takes its layout from the kit's GDS files, never from its LEF view
+def_file = argument("def_file")
+options = db.LoadLayoutOptions()
+config = options.lefdef_config
+config.map_file = argument("map_file")
+config.lef_files = argument("lef_files").split()
+config.read_lef_with_def = False
+config.macro_resolution_mode = 2
+config.macro_layout_files = argument("cell_gds").split()
+config.produce_cell_outlines = False
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+say(f"{top.name} read from {def_file}")
+
+empty = sorted(layout.cell(index).name for index in top.each_child_cell() if layout.cell(index).bbox().empty())
+if empty:
+    sys.exit(f"gds: {len(empty)} cells have no layout, such as {', '.join(empty[:5])}")
+
+with open(def_file) as text:
+    found = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text.read(), re.M)
+if not found:
+    sys.exit(f"gds: {def_file} gives no die area")
+die = db.Box(*[int(value) for value in found.groups()])
+if layout.dbu != 0.001:
+    sys.exit(f"gds: the layout has a database unit of {layout.dbu} um, not 0.001")
+
+# seal ring
+# the kit's seal ring cell keeps its edge box on either side of the ring, so it is asked for the die less
+# those margins, and its shapes go into the top cell itself
+library = db.Library.library_by_name("SG13_dev")
+if library is None:
+    sys.exit("gds: the kit's cell library SG13_dev is not loaded; run KLayout with the kit's technology")
+declaration = library.layout().pcell_declaration("sealring")
+edge_box = float(re.sub("[a-zA-Z]+", "", declaration.params_as_hash(declaration.get_parameters())["edgeBox"].default))
+ring = layout.add_pcell_variant(library, declaration.id(), {
+    "w": f"{die.width() / 1000 - 2 * edge_box}u", "l": f"{die.height() / 1000 - 2 * edge_box}u"})
+top.insert(db.CellInstArray(ring, db.Trans(die.left, die.bottom))).flatten()
+layout.cleanup()
+say(f"seal ring of {die.width() / 1000:.0f} x {die.height() / 1000:.0f} um")
+
+# fill
+# the layers are filled inside the seal ring in two passes, large tiles first and then small ones in what is left
+seal_ring_width = float(argument("seal_ring_width", "70"))
+inside = db.Region(die.enlarged(-um(seal_ring_width), -um(seal_ring_width)))
+memories = db.Region()
+pads = db.Region()
+pad_fillers = db.Region()
+cells = db.Region()
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith("RM_IHPSG13"):
+        memories.insert(instance.bbox())
+    elif name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "bondpad")):
+        pads.insert(instance.bbox())
+    elif name.startswith("sg13g2_Filler"):
+        pad_fillers.insert(instance.bbox())
+    elif name.startswith("sg13g2_"):
+        cells.insert(instance.bbox())
+say(f"{memories.count()} memories, {pads.count()} pad ring cells, {cells.count()} cells")
+inside -= pads
+memories.merge()
+cells.merge()
+
+
+def free_space(layer, spacing, margin, blocked):
+    """The area inside the seal ring and outside blocked that lies at least spacing from the layer's drawn
+    shapes, grown by margin; worked out in tiles over several threads."""
+    processor = db.TilingProcessor()
+    processor.threads = int(argument("threads", "4"))
+    processor.dbu = layout.dbu
+    processor.tile_size(400, 400)
+    processor.tile_border(spacing + margin + 1, spacing + margin + 1)
+    walks = []
+    for datatype in (0, 2):
+        index = layout.find_layer(layer, datatype)
+        if index is None:
+            continue
+        walk = top.begin_shapes_rec(index)
+        for pattern in ("RM_IHPSG13*", "sg13g2_IOPad*", "sg13g2_Corner*", "bondpad*"):
+            walk.unselect_cells(pattern)
+        walks.append(walk)
+        processor.input(f"drawn{datatype}", walk)
+    allowed = inside - blocked
+    processor.input("allowed", allowed)
+    free = db.Region()
+    processor.output("free", free)
+    shapes = " + ".join(f"drawn{datatype}" for datatype in (0, 2) if layout.find_layer(layer, datatype) is not None)
+    processor.queue(f"_output(free, ((allowed - ({shapes}).sized({um(spacing)})).sized({um(margin)})) & _tile)")
+    processor.execute(f"free space on layer {layer}")
+    return free
+
+
+def fill(name, region, passes):
+    """Fills the region with a raster of patterns from the die's origin, the first one first; passes holds
+    (pitch_x, pitch_y, [(layer, box in um)]) and each pass fills what the ones before it left. The region is
+    cut into chunks of whole pitches, which keeps each search short."""
+    areas = {}
+    for number, (pitch_x, pitch_y, shapes) in enumerate(passes):
+        pattern = layout.create_cell(f"{top.name}_{name}_fill_{number}")
+        for layer, box in shapes:
+            pattern.shapes(layout.layer(layer, 22)).insert(db.Box(*[um(value) for value in box]))
+        holder = layout.create_cell(f"{top.name}_{name}_fill_holder_{number}")
+        remaining = db.Region()
+        chunk_x = um(pitch_x) * max(1, round(100 / pitch_x))
+        chunk_y = um(pitch_y) * max(1, round(100 / pitch_y))
+        for x in range(0, die.right, chunk_x):
+            for y in range(0, die.top, chunk_y):
+                part = region & db.Region(db.Box(x, y, x + chunk_x, y + chunk_y))
+                if part.is_empty():
+                    continue
+                left = db.Region()
+                holder.fill_region(part, pattern.cell_index(), db.Box(0, 0, um(pitch_x), um(pitch_y)), db.Point(0, 0),
+                                   left, db.Vector(), None)
+                remaining += left
+        holder.flatten(-1, False)
+        for layer in {layer for layer, _ in shapes}:
+            index = layout.layer(layer, 22)
+            top.shapes(index).insert(holder.shapes(index))
+            areas[layer] = areas.get(layer, 0) + db.Region(holder.shapes(index)).area() / 1e6
+        layout.delete_cell(holder.cell_index())
+        layout.delete_cell(pattern.cell_index())
+        region = remaining.merged()
+    return areas
+
+
+# metals
+# fill keeps 0.5 um from the layer's own wires (3 um on the top metals), stays off the pads and off the
+# memories on the layers that they use inside, and covers the pad ring's fillers where they have no metal.
+# Tiles and pitches sit on the 5 nm grid from the die's origin, and cover a little under 60% of open ground,
+# the global limit.
+metal_layers = {"Metal1": (8, 0.5), "Metal2": (10, 0.5), "Metal3": (30, 0.5), "Metal4": (50, 0.5),
+                "Metal5": (67, 0.5), "TopMetal1": (126, 3.0), "TopMetal2": (134, 3.0)}
+for name, (layer, spacing) in metal_layers.items():
+    blocked = memories.sized(um(spacing)) if layer in (8, 10, 30, 50) else db.Region()
+    if spacing < 3.0:
+        margin = 0.3
+        passes = [(5.0, 5.0, [(layer, (0.6, 0.6, 4.4, 4.4))]), (2.0, 2.0, [(layer, (0.3, 0.3, 1.7, 1.7))])]
+    else:
+        margin = 1.5
+        passes = [(11.0, 11.0, [(layer, (1.5, 1.5, 9.5, 9.5))]), (7.0, 7.0, [(layer, (1.5, 1.5, 5.5, 5.5))])]
+    areas = fill(name, free_space(layer, spacing, margin, blocked), passes)
+    say(f"{name} fill of {areas[layer]:.0f} um2")
+
+# active and poly
+# they fill only the space that no cell covers and keep 1.1 um from every cell. Each pattern pairs an Activ
+# square with a GatPoly bar 1.1 um apart, and small Activ squares follow in the gaps.
+keep_out = (cells + memories + pad_fillers).sized(um(1.1))
+passes = [(9.8, 5.6, [(1, (0.5, 0.5, 5.1, 5.1)), (5, (6.2, 0.5, 9.2, 5.1))]), (3.0, 3.0, [(1, (0.6, 0.6, 2.4, 2.4))])]
+areas = fill("Activ", (inside - keep_out).sized(um(0.5)), passes)
+say(f"Activ fill of {areas[1]:.0f} um2, GatPoly fill of {areas[5]:.0f} um2")
+
+# density
+# each layer's drawn and fill shapes are merged in tiles of 400 um, and the global share and that of every
+# window of 800 um at steps of 400 um are held to the kit's limits
+density_limits = {"Activ": (1, 0.35, 0.55, 0.25, 0.65), "GatPoly": (5, 0.15, 1.0, 0.0, 1.0),
+                  "Metal1": (8, 0.35, 0.6, 0.25, 0.75), "Metal2": (10, 0.35, 0.6, 0.25, 0.75),
+                  "Metal3": (30, 0.35, 0.6, 0.25, 0.75), "Metal4": (50, 0.35, 0.6, 0.25, 0.75),
+                  "Metal5": (67, 0.35, 0.6, 0.25, 0.75), "TopMetal1": (126, 0.25, 0.7, 0.0, 1.0),
+                  "TopMetal2": (134, 0.25, 0.7, 0.0, 1.0)}
+
+
+class TileAreas(db.TileOutputReceiver):
+    def __init__(self):
+        self.areas = {}
+
+    def put(self, column, row, tile, data, dbu, clip):
+        self.areas[(column, row)] = data
+
+
+tile = 400
+columns = -(-die.width() // um(tile))
+rows = -(-die.height() // um(tile))
+misses = []
+for name, (layer, least, most, least_local, most_local) in density_limits.items():
+    processor = db.TilingProcessor()
+    processor.threads = int(argument("threads", "4"))
+    processor.tile_size(tile, tile)
+    processor.tile_origin(die.left * layout.dbu, die.bottom * layout.dbu)
+    processor.dbu = layout.dbu
+    sources = []
+    for datatype in (0, 22):
+        if layout.find_layer(layer, datatype) is not None:
+            processor.input(f"d{datatype}", layout, top.cell_index(), db.LayerInfo(layer, datatype))
+            sources.append(f"d{datatype}")
+    receiver = TileAreas()
+    processor.output("areas", receiver)
+    processor.queue(f"_output(areas, ({' + '.join(sources)}).merged.area(_tile.bbox))")
+    processor.execute(f"density of {name}")
+    total = sum(receiver.areas.values())
+    share = total / die.area()
+    worst_low, worst_high = (1.0, None), (0.0, None)
+    for column in range(max(columns - 1, 1)):
+        for row in range(max(rows - 1, 1)):
+            window = db.Box(die.left + column * um(tile), die.bottom + row * um(tile),
+                            die.left + (column + 2) * um(tile), die.bottom + (row + 2) * um(tile)) & die
+            covered = sum(receiver.areas.get((column + i, row + j), 0) for i in (0, 1) for j in (0, 1))
+            worst_low = min(worst_low, (covered / window.area(), window))
+            worst_high = max(worst_high, (covered / window.area(), window))
+    say(f"{name} density {100 * share:.1f}% over the die, {100 * worst_low[0]:.1f}% at {worst_low[1]} to "
+        f"{100 * worst_high[0]:.1f}% at {worst_high[1]} in windows of 800 um")
+    if not least <= share <= most:
+        misses.append(f"{name} {100 * share:.1f}% over the die, limits {100 * least:.0f}% to {100 * most:.0f}%")
+    if worst_low[0] < least_local or worst_high[0] > most_local:
+        misses.append(f"{name} {100 * worst_low[0]:.1f}% to {100 * worst_high[0]:.1f}% in a window, limits "
+                      f"{100 * least_local:.0f}% to {100 * most_local:.0f}%")
+
+# save
+# a layout that misses a density limit is kept under another name, for study
+output = db.SaveLayoutOptions()
+output.write_context_info = False
+out_file = argument("out_file")
+if misses:
+    out_file = re.sub(r"\.gds$", ".failed.gds", out_file)
+layout.write(out_file, output)
+say(f"wrote {out_file}")
+for miss in misses:
+    print(f"gds: density FAIL {miss}")
+if misses:
+    sys.exit(f"gds: {len(misses)} density limits missed")
