@@ -419,6 +419,9 @@ def check_chains(report, components, macros, section, pad_names):
         inputs = [name for name, (use, direction, _) in pins.items() if use == "SIGNAL" and direction == "INPUT"]
         if inst in scan_flops:
             return False
+        # the gate that holds a scan output low outside test mode passes the chain on its A input
+        if inst.startswith("scan_out_gate_"):
+            return pin == "A"
         if inputs == [pin] and len(outputs.get(inst, [])) == 1:
             return True
         return pin == "D" and ("GATE" in pins or "GATE_N" in pins)

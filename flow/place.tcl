@@ -179,6 +179,11 @@ proc scan_successor {net chain_end} {
           lappend found [list end $parity]
         } elseif {$pin eq "SCD"} {
           lappend found [list $inst $parity]
+        } elseif {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
+          set out [[$inst findITerm X] getNet]
+          if {$out ne "NULL"} {
+            lappend next [list $out $parity]
+          }
         } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
           set out [[$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]] getNet]
           if {$out ne "NULL"} {

@@ -199,6 +199,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # each flop's scan data takes the previous flop's Q, the first the scan input pad's core side, and the
 # scan output pad takes the last flop's Q in place of the constant that it had
 set replaced_nets {}
+
+# a scan output follows its chain only in test mode, through an and gate with the test mode flop of
+# the tap, so that the pads stay low in functional operation as the interface states
+set test_mode_net NULL
+foreach inst [$block getInsts] {
+  if {[regexp {u_tap\.scan_mode_q} [$inst getName]]} {
+    set test_mode_net [[$inst findITerm Q] getNet]
+  }
+}
+if {$test_mode_net eq "NULL"} {
+  error "scan: no test mode flop of the tap"
+}
+set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set scan_in_pin [[find_pad scan_in_$chain] findITerm p2c]
   set net [$scan_in_pin getNet]
@@ -220,7 +233,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend replaced_nets [$scan_out_pin getNet]
     $scan_out_pin disconnect
   }
-  $scan_out_pin connect $net
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $test_mode_net
+  set gated_net [odb::dbNet_create $block scan_out_core_$chain]
+  [$gate findITerm X] connect $gated_net
+  $scan_out_pin connect $gated_net
+  lassign [[lindex $chains $chain end] getLocation] gate_x gate_y
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
 }
 
 # constants that now drive nothing are removed with their tie cells

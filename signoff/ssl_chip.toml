@@ -65,12 +65,6 @@ reason = "test mode bypasses the reset synchronizer, and the tester holds rst_n 
 
 [[crossing]]
 scheme = "other"
-from = ["pdm_data", "spi_mosi", "spi_cs_n"]
-modes = ["shift"]
-reason = "the tester holds the functional inputs still while the chains shift"
-
-[[crossing]]
-scheme = "other"
 from = ["jtag_trst_n"]
 reason = "the TAP is reset asynchronously, the tester releases jtag_trst_n only while TCK is idle, and the board holds it low otherwise"
 
@@ -152,7 +146,11 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef"]
 
+# the layout folder; -D layout=NAME judges a saved copy
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/ssl_chip.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
