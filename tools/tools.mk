@@ -110,3 +110,7 @@ equivalence: $(EQ_NETLIST)
 tools_check:
 	@for tool in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQCHECK)); do \
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# netlist simulations in four states: $(call SIM_NETLIST,top,include folder,files)
+# the kit's SRAM models are read in their functional form, and files without a time scale take 1 ns
+SIM_NETLIST = $(SIM) --timescale 1ns/1ps -DFUNCTIONAL +incdir+$(2) --top $(1) --seed 1 $(3)
