@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/Makefile.flow
+include checks/Makefile.checks
 
 SIGNOFF_CONFIG := signoff/ssl_chip.toml
 SIGNOFF_CORES ?= 8

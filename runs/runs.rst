@@ -42,3 +42,12 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - 
      - 0.870
      - r02_first_placement
+   * - first route, plan's outline
+     - GDS
+     - +0.204 (sign-off +0.345)
+     - 0
+     - +0.057 (sign-off +0.076)
+     - 0
+     - 162 (supply only)
+     - 0.916
+     - r04_first_route
