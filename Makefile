@@ -1,6 +1,7 @@
 include tools/tools.mk
 include flow/Makefile.flow
 include checks/Makefile.checks
+include checks/Makefile.power
 
 SIGNOFF_CONFIG := signoff/ssl_chip.toml
 SIGNOFF_CORES ?= 8
