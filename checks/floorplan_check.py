@@ -47,12 +47,20 @@ def tcl_list(tcl, name):
     return list(tcl.splitlist(tcl.eval(f"set {name}")))
 
 
+# extents of the technology LEF's own vias, in microns about their origin
+via_extents = {}
+
+
 def read_lefs(paths):
     sites, macros, layers, vias = {}, {}, [], {}
     for path in paths:
         text = Path(path).read_text()
         for match in re.finditer(r"^VIA\s+(\S+)(.*?)^\s*END\s+\1(?=\s|$)", text, re.M | re.S | re.I):
             vias[match.group(1)] = set(re.findall(r"LAYER\s+(\S+)\s*;", match.group(2), re.I))
+            rects = [tuple(map(float, rect)) for rect in re.findall(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", match.group(2))]
+            if rects:
+                via_extents[match.group(1)] = (min(r[0] for r in rects), min(r[1] for r in rects),
+                                               max(r[2] for r in rects), max(r[3] for r in rects))
         for match in re.finditer(r"^\s*LAYER\s+(\S+)\s*\n\s*TYPE\s+(\w+)", text, re.M):
             if match.group(2) in ("ROUTING", "CUT") and match.group(1) not in layers:
                 layers.append(match.group(1))
@@ -159,7 +167,7 @@ def routes(section, scale, vias, special):
                 index = close + 1
                 continue
             if layer is not None and last is not None and words[index - 1] == ")" and word not in keywords and word != ";":
-                left, bottom, right, top = vias.get(word, (-1.0, -1.0, 1.0, 1.0))
+                left, bottom, right, top = vias.get(word, via_extents.get(word, (-1.0, -1.0, 1.0, 1.0)))
                 yield net, use, word, (last[0] + left, last[1] + bottom, last[0] + right, last[1] + top)
             index += 1
 

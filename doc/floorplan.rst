@@ -12,30 +12,34 @@ The pad ring sets the margins. The seal ring takes 70 um at the die's edge and t
 
 The east edge sets the height. Its 20 pads below the notch are 1,600 um long, and the VDD and VSS pads among them keep a 1 um filler to each neighbour, which adds 3 um. They end 320 + 1,603 = 1,923 um above the die's south edge, so the notch's lower edge must lie at least 1,923 - 362.88 = 1,560.1 um above the core's. With the notch taking 35% of the height, the core is at least 1,560.1 / 0.65 = 2,400 um tall.
 
-Utilization sets the width. The 13 macros cover 1,693,213 um2 (below), and about 750,000 um2 of standard cells are expected once scan, the clock tree and repair are in. At 52% the L covers (750,000 + 1,693,213) / 0.52 = 4.70 mm2, and its bounding box, 1 / (1 - 0.35 x 0.35) times larger, 5.36 mm2. The first outline rounds the height up to 2,420 um, which leaves 12 um to spare on the east edge, and so the width is about 2,210 um.
+Utilization sets the width. The outline is frozen with the RTL and derived from the frozen netlist. The 13 macros cover 1,693,213 um2 (below). The routed layout of that netlist holds 916,032 um2 of logic cells (52,279 cells, decap and filler cells excluded), against 704,242 um2 as synthesized, so scan, the clock tree and repair grow the cell area by a factor of 1.30. The script applies that factor to the netlist's cell area as it reads it (704,492 um2, which includes the tie cells), which gives 915,839 um2. At 52% the L covers (915,839 + 1,693,213) / 0.52 = 5,017,408 um2, and the core rectangle, 1 / (1 - 0.35 x 0.35) = 1 / 0.8775 times larger, 5,717,844 um2.
 
-.. list-table:: Outline on the site and row grid
+The height is rounded up to the row grid, 635 rows or 2,400.30 um. The notch's lower edge, at 65% of the height rounded down to a row, would then lie at 1,920.24 um in the die, under the 1,923 um that the east pads need, so one row is added: 636 rows, 2,404.08 um, with the notch's lower edge at 1,924.02 um. The width is the rectangle's area over the height, on the site grid, 2,378.40 um.
+
+.. list-table:: Outline, frozen with the RTL
    :header-rows: 1
 
    * - Item
      - Value
    * - die
-     - 3,143 x 3,143 um
+     - 3,127 x 3,127 um, die_area_um2 = 9,778,129
    * - core
-     - 2,209.92 x 2,419.20 um (4,604 sites of 0.48 um by 640 rows of 3.78 um) at (466.56, 362.88)
+     - 2,378.40 x 2,404.08 um (4,955 sites of 0.48 um by 636 rows of 3.78 um) at (374.40, 362.88)
    * - notch
-     - from (1,436.16, 1,572.48) in the core to the core's corner, 35.0% of each side
+     - from (1,545.60, 1,561.14) in the core to the core's corner, 35.0% of each side
    * - L
-     - 4,691,080 um2
+     - 5,015,863 um2
    * - utilization over the L
-     - 52.1% with 750,000 um2 of standard cells
+     - 52.0% with the grown cell area, 47.8% as synthesized
 
-The die's side is the core's height plus both margins, rounded up to a whole um. The core is centred across the die unless the south pads need it further west (below). At the first synthesis, core_width and core_height are left empty: the script then takes the synthesized cell area times 1.20 for scan, the clock tree and repair, finds the height from the east edge and the width from 52% over the L, and prints the derivation. It stops if the east pads below the notch would reach past the notch's lower edge.
+The die's side is the core's height plus both margins, rounded up to a whole um. The core is centred across the die unless the south pads need it further west (below). The script prints the derivation on every run: with core_width and core_height left empty in flow/settings.tcl it takes the netlist's cell area times cell_area_growth, finds the height from the east edge and the width from 52% over the L. A size set there would override the derivation. The script stops if the east pads below the notch would reach past the notch's lower edge.
 
 Notch
 -----
 
-No row, cell, supply wire or signal wire lies in the notch. The rows that reach into it are cut at its west edge, a hard placement blockage covers it, and routing blockages on every layer from Metal1 to TopMetal2 cover it and run on to the pads' inner edge on the north and east. The extension keeps the core ring and all routes out of the strip between the notch and the analog pads beside it, which the regulator will need.
+No row, cell, supply wire or signal wire lies in the notch. The rows that reach into it, and the row whose top rail would, are cut at its west edge, a hard placement blockage covers it, and routing blockages on every layer from Metal1 to TopMetal2 cover it and run on to the pads' inner edge on the north and east. The extension keeps the core ring and all routes out of the strip between the notch and the analog pads beside it, which the regulator will need.
+
+The GDS fill follows the routing blockages. GatPoly, TopMetal1 and TopMetal2 have only global density rules, and get no fill in the notch. Metal1 to Metal5 and Activ must reach 25% in every window of 800 um, and the notch, 887 um square with its strip, holds a whole window, so they get a sparse raster there (3 um squares at a 5 um pitch, 36%). That fill is the only layout in the notch, and the regulator's layout replaces it.
 
 Pads
 ----
@@ -65,9 +69,9 @@ Names are those of the pad instances, u_pad_NAME. Each PDM clock sits between th
 Macros
 ------
 
-Every SRAM has all its signal pins on the lower long edge of its view, so the edge that a macro faces sets its orientation: R0 faces south, MX north and R90 east. The positions below are derived from the outline by the script, each on the site and row grid except the second macro of a back-to-back pair, which abuts the first.
+Every SRAM has all its signal pins on the lower long edge of its view, so the edge that a macro faces sets its orientation: R0 faces south, MX north and R90 east. The positions below are derived from the outline by the script, each on the site and row grid except the second macro of a back-to-back pair, which stands 4 um from the first, and the macros beside the notch, which end flush with its west edge. The 4 um gap keeps the pairs' Metal4 supply pins, which would short where the macros abut, apart by far more than the kit's Metal4 spacing.
 
-.. list-table:: Macro placement on the first outline, lower-left corners in core coordinates
+.. list-table:: Macro placement on the frozen outline, lower-left corners in core coordinates
    :header-rows: 1
 
    * - Macro
@@ -82,48 +86,48 @@ Every SRAM has all its signal pins on the lower long edge of its view, so the ed
      - core corner, under the FIR
    * - SH0, SH1
      - 512x64, upright
-     - (0, 272.16), (0, 1,360.80)
+     - (0, 264.60), (0, 1,353.24)
      - east
      - west edge; the 304 um gap between them is centred on the PDM pads
    * - SH2
      - 512x64
-     - (0, 2,226.42)
+     - (0, 2,211.30)
      - south
      - north edge, west corner
    * - FFT0
      - 256x48
-     - (837.60, 2,298.24)
+     - (949.12, 2,283.12)
      - south
-     - north edge, 2 um west of the notch
+     - north edge, flush with the notch's west edge
    * - FFT1
      - 256x48
-     - (837.60, 1,897.56)
+     - (949.12, 1,882.44)
      - north
      - 282 um below FFT0 on the row grid, for the butterfly between them
    * - SH3
      - 512x64
-     - (649.44, 1,706.22)
+     - (761.12, 1,687.10)
      - south
-     - back to back under FFT1, within a site of its east edge
+     - back to back under FFT1, 4 um apart, flush with its east edge and the notch's west edge
    * - PH0, PH1
      - 512x64
-     - (600.48, 1,375.92), (1,425.12, 1,375.92)
+     - (720.96, 1,364.58), (1,593.60, 1,364.58)
      - south
-     - end to end under the notch's lower edge, PH1 at the core's east edge, 40 um between them
+     - end to end under the notch's lower edge, PH1 at the core's east edge, PH0 ending 40 um west of the notch
    * - PL1, PL3
      - 512x64
-     - (600.48, 782.46), (1,425.12, 782.46)
+     - (720.96, 771.12), (1,593.60, 771.12)
      - north
      - under PH0 and PH1 across the 400 um lane channel
    * - PL0, PL2
      - 512x64
-     - (600.48, 591.12), (1,425.12, 591.12)
+     - (720.96, 575.78), (1,593.60, 575.78)
      - south
-     - back to back under PL1 and PL3
+     - back to back under PL1 and PL3, 4 um apart
 
-The macros cover 10 x 150,102 + 2 x 70,851 + 50,489 = 1,693,213 um2. The lane channel runs from y 973.8 to 1,375.9, and the south strip below PL0 and PL2 is 591 um tall. The notch clearance is 2 um, so that no sliver of rows is left between a macro's halo and the notch, where the ring's inner corner could not reach it.
+The macros cover 10 x 150,102 + 2 x 70,851 + 50,489 = 1,693,213 um2. The lane channel runs from y 962.5 to 1,364.6, and the south strip below PL0 and PL2 is 576 um tall. SH3, FFT0 and FFT1 end on the notch's west edge, and PH0 and PH1 keep at least 2 um below its lower edge, so that no strip of rows is left between a macro's halo and the notch, where the ring's inner corner could not reach it. PH0 ends at least 40 um west of the notch, because the channel between PH0 and PH1 must open into the core above it: a 40 um channel that lay wholly under the notch left the global route with overflow at the notch's corner. On this outline the channel is 88 um wide, and its western 40 um open upward.
 
-The script stops, before any database is written, when a view has a signal pin off its lower long edge, when two macros overlap, when a channel between macros is under 40 um, when two macros abut without facing away from each other, when a macro leaves the core or enters the notch, when a macro lies off the manufacturing grid, or when a pin edge lies on the core's edge. Rows are cut 10 um round every macro.
+The script stops, before any database is written, when a view has a signal pin off its lower long edge, when two macros overlap, when a channel between macros is under 40 um, unless the two face away from each other and stand exactly 4 um apart, when a macro leaves the core or enters the notch, when a macro lies off the manufacturing grid, or when a pin edge lies on the core's edge. Rows are cut 10 um round every macro.
 
 Routing layers
 --------------
@@ -136,10 +140,10 @@ Power grid
 The core has one supply, VDD at 1.2 V with VSS, and the SRAMs' VDDARRAY! is tied to VDD. The grid consists of:
 
 - a core ring on TopMetal1 and TopMetal2, 10 um wide, 5 um apart and 4 um from the core, with VSS inside and VDD outside. The spacing keeps to the 5 um that the kit asks between wide TopMetal2 lines. The routing blockage over the notch cuts the ring there, and a 10 um pair on each of the notch's inner edges (TopMetal1 on the west edge, TopMetal2 on the south edge) closes the ring along the L and runs across the core to the far ring.
-- straps of 4 um on TopMetal1 and TopMetal2, a VSS and VDD pair every 80 um, over the whole L. Their offset keeps them clear of the notch pairs, and each pair continues their alternation of nets, because the rows in the 40 um channel between PH0 and PH1, under the TopMetal1 pair, see no other strap.
+- straps of 4 um on TopMetal1 and TopMetal2, a VSS and VDD pair every 80 um, over the whole L. Their offset keeps them clear of the notch pairs, and each pair continues their alternation of nets, because the rows in the channel between PH0 and PH1 west of the notch, under the TopMetal1 pair, may see no other strap.
 - Metal1 rails on the rows, joined to TopMetal1 by via stacks two cuts wide, so that they block as few Metal2 to Metal5 tracks as possible.
 - for every SRAM lying flat, Metal5 straps of 2 um, a pair every 40 um, across its Metal4 supply pins and up to the TopMetal1 straps. For SH0 and SH1, which stand upright with their Metal4 pins running east to west, TopMetal1 straps of the same size cross the pins directly and join TopMetal2. The strap offset of every view and orientation is chosen from the view's pins so that a VDD strap crosses both the peripheral VDD! pins and the array VDDARRAY! pins, and a VSS strap the VSS! pins.
-- pad connections. Each of the 12 core supply pads joins its own ring with three or four wires of 10 um, and no via lies inside a pad. A VDD pad's wires leave its TopMetal2 pin for the outer VDD ring. A VSS pad's wires leave its inner TopMetal1 rail for the inner VSS ring; on the west and east edges, where the VDD ring runs on TopMetal1, they step up to TopMetal2 just past the pad's edge to cross it. The signal pads' core rails are fed by abutment from the supply pads.
+- pad connections. Each of the 12 core supply pads joins its own ring with three or four wires of 10 um, and no via lies inside a pad. A VDD pad's wires leave its TopMetal2 pin for the outer VDD ring. A VSS pad's wires leave its inner TopMetal1 rail for the inner VSS ring; on the west and east edges, where the VDD ring runs on TopMetal1, they step up to TopMetal2 just past the pad's edge to cross it. The wires are laid along the pad's pin, and each one keeps its vias 2 um clear of the vias by which the core straps join the ring, since two via arrays of the same net that overlap break the kit's TopVia2 spacing. The signal pads' core rails are fed by abutment from the supply pads.
 
 The stage stops unless check_power_grid finds VDD and VSS connected and every SRAM supply pin carries vias up from Metal4.
 
@@ -218,7 +222,7 @@ The peak core power is 60 to 100 mW at 1.2 V. The grid is sized for 1.25 times t
      - 0.01 um
      - 0.44 um
 
-The core draws 104 mA over 4.69 mm2, 22 mA/mm2 on average. A core strap collects a strip 80 um wide and 2,420 um long, 4.3 mA, plus up to 1.2 mA from each SRAM that it crosses, and is fed from both ends and from every strap that crosses it, so 10 mA bounds it. An SRAM takes up to 9.4 mA (9 mW of a phase macro read every cycle, times 1.25), spread over five or more VDD straps and nine TopMetal1 crossings each. A rail via stack feeds 80 um of rail on rows 3.78 um tall, 0.007 mA. The ring and the notch pairs are the only elements that current density sizes; everywhere else the widths come from static IR drop, which the sign-off run measures against 2% per rail.
+The core draws 104 mA over 5.02 mm2, 21 mA/mm2 on average. A core strap collects a strip 80 um wide and 2,404 um long, 4.0 mA, plus up to 1.2 mA from each SRAM that it crosses, and is fed from both ends and from every strap that crosses it, so 10 mA bounds it. An SRAM takes up to 9.4 mA (9 mW of a phase macro read every cycle, times 1.25), spread over five or more VDD straps and nine TopMetal1 crossings each. A rail via stack feeds 80 um of rail on rows 3.78 um tall, 0.007 mA. The ring and the notch pairs are the only elements that current density sizes; everywhere else the widths come from static IR drop, which the sign-off run measures against 2% per rail.
 
 Checks
 ------

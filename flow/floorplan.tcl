@@ -95,8 +95,10 @@ if {$core_width eq "" && $core_height eq ""} {
     set height [expr {$height + $row_height}]
   }
   set width [expr {round($l_area / $l_factor / $height / $site_width) * $site_width}]
-  puts [format "outline: %.0f um2 at %.0f%% over the L is %.0f um2, the core %.2f x %.2f um" \
-    $grown_area [expr {100.0 * $target_utilization}] $l_area $width $height]
+  puts [format "outline: %.0f um2 at %.0f%% over the L is %.0f um2, %.4f of a core rectangle of %.0f um2" \
+    $grown_area [expr {100.0 * $target_utilization}] $l_area $l_factor [expr {$l_area / $l_factor}]]
+  puts [format "outline: the core is %.2f um tall for the east pads and the row grid, and %.2f um wide on the site grid" \
+    $height $width]
 } else {
   set width [expr {round($core_width / $site_width) * $site_width}]
   set height [expr {round($core_height / $row_height) * $row_height}]
@@ -141,13 +143,15 @@ make_tracks TopMetal2
 set_routing_layers -signal $signal_layers
 
 # notch
+# a row whose top rail reaches into the notch is cut too, since the grid draws no rail inside the notch and
+# cells under it would be left without a supply
 set notch_lx [expr {$core_x + $notch_x}]
 set notch_ly [expr {$core_y + $notch_y}]
 set notch_ux [expr {$core_x + $width}]
 set notch_uy [expr {$core_y + $height}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] > [dbu $notch_ly] && [$box xMax] > [dbu $notch_lx]} {
+  if {[$box yMax] + [dbu [expr {$rail_width / 2.0}]] > [dbu $notch_ly] && [$box xMax] > [dbu $notch_lx]} {
     lassign [$row getOrigin] row_x row_y
     set sites [expr {([dbu $notch_lx] - $row_x) / [$site getWidth]}]
     set name [$row getName]
@@ -233,6 +237,28 @@ foreach inst [$block getInsts] {
   }
 }
 place_bondpad -bond $bond_pad_cell -offset [list 5.0 [expr {-$bond_pad_depth}]] {*}$pads
+
+# signal ports sit on the bond pads' Metal5, which the bond pad stacks with every other metal, so that
+# no signal net is above Metal5; supply ports stay on TopMetal2
+set port_layer [[[ord::get_db] getTech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set moved [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $moved $port_layer {*}$box
+    }
+    $moved setPlacementStatus $status
+  }
+}
 remove_io_rows
 
 # macros

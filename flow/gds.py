@@ -7,6 +7,12 @@ import klayout.db as db
 start = time.time()
 
 
+# KLayout ends with status 0 on sys.exit with a message, so a failure prints its message and exits with 1
+def fail(text):
+    print(text, flush=True)
+    sys.exit(1)
+
+
 def say(text):
     print(f"gds: {text}, after {time.time() - start:.0f} s", flush=True)
 
@@ -14,7 +20,7 @@ def say(text):
 def argument(name, default=None):
     value = globals().get(name, default)
     if value is None:
-        sys.exit(f"gds: -rd {name}=... is missing")
+        fail(f"gds: -rd {name}=... is missing")
     return value
 
 
@@ -40,22 +46,35 @@ say(f"{top.name} read from {def_file}")
 
 empty = sorted(layout.cell(index).name for index in top.each_child_cell() if layout.cell(index).bbox().empty())
 if empty:
-    sys.exit(f"gds: {len(empty)} cells have no layout, such as {', '.join(empty[:5])}")
+    fail(f"gds: {len(empty)} cells have no layout, such as {', '.join(empty[:5])}")
 
 with open(def_file) as text:
     found = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text.read(), re.M)
 if not found:
-    sys.exit(f"gds: {def_file} gives no die area")
+    fail(f"gds: {def_file} gives no die area")
 die = db.Box(*[int(value) for value in found.groups()])
+
+# notch
+# the routing blockages cover the notch on out to the pads, and fill follows them
+with open(def_file) as text:
+    blockages = re.search(r"^BLOCKAGES\s+\d+\s*;(.*?)^END BLOCKAGES", text.read(), re.M | re.S)
+notch = db.Region()
+if blockages:
+    for found in re.finditer(r"-\s+LAYER\s+\S+.*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                             blockages.group(1)):
+        notch.insert(db.Box(*[int(value) for value in found.groups()]))
+notch.merge()
+if notch.count() != 1:
+    fail(f"gds: {def_file} gives {notch.count()} routing blockage areas, one over the notch expected")
 if layout.dbu != 0.001:
-    sys.exit(f"gds: the layout has a database unit of {layout.dbu} um, not 0.001")
+    fail(f"gds: the layout has a database unit of {layout.dbu} um, not 0.001")
 
 # seal ring
 # the kit's seal ring cell keeps its edge box on either side of the ring, so it is asked for the die less
 # those margins, and its shapes go into the top cell itself
 library = db.Library.library_by_name("SG13_dev")
 if library is None:
-    sys.exit("gds: the kit's cell library SG13_dev is not loaded; run KLayout with the kit's technology")
+    fail("gds: the kit's cell library SG13_dev is not loaded; run KLayout with the kit's technology")
 declaration = library.layout().pcell_declaration("sealring")
 edge_box = float(re.sub("[a-zA-Z]+", "", declaration.params_as_hash(declaration.get_parameters())["edgeBox"].default))
 ring = layout.add_pcell_variant(library, declaration.id(), {
@@ -153,27 +172,40 @@ def fill(name, region, passes):
 # fill keeps 0.5 um from the layer's own wires (3 um on the top metals), stays off the pads and off the
 # memories on the layers that they use inside, and covers the pad ring's fillers where they have no metal.
 # Tiles and pitches sit on the 5 nm grid from the die's origin, and cover a little under 60% of open ground,
-# the global limit.
+# the global limit. Metal2 and Metal3 take a denser large tile, since the memory blocks leave their windows
+# the thinnest.
+# The notch stays free of fill on the layers whose density rules are global alone. Metal1 to Metal5 and
+# Activ must reach their minimum in every window of 800 um, and a whole window fits inside the notch, so
+# these get a sparse raster there, a third over the minimum.
 metal_layers = {"Metal1": (8, 0.5), "Metal2": (10, 0.5), "Metal3": (30, 0.5), "Metal4": (50, 0.5),
                 "Metal5": (67, 0.5), "TopMetal1": (126, 3.0), "TopMetal2": (134, 3.0)}
+sparse_pass = (5.0, 5.0, (1.0, 1.0, 4.0, 4.0))
 for name, (layer, spacing) in metal_layers.items():
     blocked = memories.sized(um(spacing)) if layer in (8, 10, 30, 50) else db.Region()
     if spacing < 3.0:
         margin = 0.3
-        passes = [(5.0, 5.0, [(layer, (0.6, 0.6, 4.4, 4.4))]), (2.0, 2.0, [(layer, (0.3, 0.3, 1.7, 1.7))])]
+        large = (4.6, 4.6, (0.4, 0.4, 4.2, 4.2)) if layer in (10, 30) else (5.0, 5.0, (0.6, 0.6, 4.4, 4.4))
+        passes = [(large[0], large[1], [(layer, large[2])]), (2.0, 2.0, [(layer, (0.3, 0.3, 1.7, 1.7))])]
     else:
         margin = 1.5
         passes = [(11.0, 11.0, [(layer, (1.5, 1.5, 9.5, 9.5))]), (7.0, 7.0, [(layer, (1.5, 1.5, 5.5, 5.5))])]
-    areas = fill(name, free_space(layer, spacing, margin, blocked), passes)
-    say(f"{name} fill of {areas[layer]:.0f} um2")
+    free = free_space(layer, spacing, margin, blocked)
+    areas = fill(name, free - notch, passes)
+    if spacing < 3.0:
+        sparse = fill(f"{name}_notch", free & notch, [(sparse_pass[0], sparse_pass[1], [(layer, sparse_pass[2])])])
+        say(f"{name} fill of {areas[layer]:.0f} um2, and {sparse.get(layer, 0):.0f} um2 sparse in the notch")
+    else:
+        say(f"{name} fill of {areas[layer]:.0f} um2, none in the notch")
 
 # active and poly
 # they fill only the space that no cell covers and keep 1.1 um from every cell. Each pattern pairs an Activ
 # square with a GatPoly bar 1.1 um apart, and small Activ squares follow in the gaps.
 keep_out = (cells + memories + pad_fillers).sized(um(1.1))
 passes = [(9.8, 5.6, [(1, (0.5, 0.5, 5.1, 5.1)), (5, (6.2, 0.5, 9.2, 5.1))]), (3.0, 3.0, [(1, (0.6, 0.6, 2.4, 2.4))])]
-areas = fill("Activ", (inside - keep_out).sized(um(0.5)), passes)
-say(f"Activ fill of {areas[1]:.0f} um2, GatPoly fill of {areas[5]:.0f} um2")
+free = (inside - keep_out).sized(um(0.5))
+areas = fill("Activ", free - notch, passes)
+sparse = fill("Activ_notch", free & notch, [(sparse_pass[0], sparse_pass[1], [(1, sparse_pass[2])])])
+say(f"Activ fill of {areas[1]:.0f} um2 and {sparse.get(1, 0):.0f} um2 sparse in the notch, GatPoly fill of {areas[5]:.0f} um2")
 
 # density
 # each layer's drawn and fill shapes are merged in tiles of 400 um, and the global share and that of every
@@ -242,4 +274,4 @@ say(f"wrote {out_file}")
 for miss in misses:
     print(f"gds: density FAIL {miss}")
 if misses:
-    sys.exit(f"gds: {len(misses)} density limits missed")
+    fail(f"gds: {len(misses)} density limits missed")

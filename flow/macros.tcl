@@ -68,30 +68,33 @@ proc up_y {value} {
 }
 
 # positions in the core
-# each macro is set on the site and row grid, except the second of a back-to-back pair, which abuts the first
+# each macro is set on the site and row grid, except the second of a back-to-back pair, which keeps the pair
+# gap from the first, and the macros beside the notch, which end flush with its west edge
 set pos_x(firh) 0.0
 set pos_y(firh) 0.0
 
 set pos_x(sh2) 0.0
 set pos_y(sh2) [down_y [expr {$height - $size_y(sh2)}]]
-set pos_x(fft0) [down_x [expr {$notch_x - $notch_clearance - $size_x(fft0)}]]
+set pos_x(fft0) [expr {$notch_x - $size_x(fft0)}]
 set pos_y(fft0) [down_y [expr {$height - $size_y(fft0)}]]
 set pos_x(fft1) $pos_x(fft0)
 set pos_y(fft1) [down_y [expr {$pos_y(fft0) - $butterfly_channel - $size_y(fft1)}]]
-set pos_x(sh3) [down_x [expr {$pos_x(fft1) + $size_x(fft1) - $size_x(sh3)}]]
-set pos_y(sh3) [expr {$pos_y(fft1) - $size_y(sh3)}]
+set pos_x(sh3) [expr {$pos_x(fft1) + $size_x(fft1) - $size_x(sh3)}]
+set pos_y(sh3) [expr {$pos_y(fft1) - $macro_pair_gap - $size_y(sh3)}]
 
 # the phase macros lie end to end under the notch, the plane block below the lane channel
+# PH0 ends at least a channel west of the notch, so that the channel between PH0 and PH1 opens into the
+# core above it; where the notch starts west of PH1, the channel widens under the notch
 set pos_x(ph1) [down_x [expr {$width - $size_x(ph1)}]]
 set pos_y(ph1) [down_y [expr {$notch_y - $notch_clearance - $size_y(ph1)}]]
-set pos_x(ph0) [down_x [expr {$pos_x(ph1) - $macro_channel - $size_x(ph0)}]]
+set pos_x(ph0) [down_x [expr {min($pos_x(ph1), $notch_x) - $macro_channel - $size_x(ph0)}]]
 set pos_y(ph0) $pos_y(ph1)
 set pos_x(pl1) $pos_x(ph0)
 set pos_y(pl1) [down_y [expr {$pos_y(ph0) - $lane_channel - $size_y(pl1)}]]
 set pos_x(pl3) $pos_x(ph1)
 set pos_y(pl3) $pos_y(pl1)
 set pos_x(pl0) $pos_x(ph0)
-set pos_y(pl0) [expr {$pos_y(pl1) - $size_y(pl0)}]
+set pos_y(pl0) [expr {$pos_y(pl1) - $macro_pair_gap - $size_y(pl0)}]
 set pos_x(pl2) $pos_x(ph1)
 set pos_y(pl2) $pos_y(pl0)
 
@@ -122,7 +125,8 @@ foreach name [dict keys $macro_masters] {
 
 # macro check
 # the run stops on any overlap, a channel under the least one, a macro outside the L or in the notch,
-# a pin edge against the core's edge, or two abutting macros that do not face away from each other
+# a pin edge against the core's edge, or a narrow channel other than the pair gap between two macros
+# that face away from each other
 set core [$block getCoreArea]
 set notch_box [list [dbu $notch_lx] [dbu $notch_ly] [$core xMax] [$core yMax]]
 set grid [[$db getTech] getManufacturingGrid]
@@ -158,23 +162,23 @@ for {set i 0} {$i < [llength $names]} {incr i} {
     set channel [expr {max($gap_x, $gap_y)}]
     if {$channel < 0} {
       lappend faults "$a overlaps $b"
-    } elseif {$channel == 0} {
+    } elseif {$channel < [dbu $macro_channel]} {
       set faces_a [dict get $macro_faces $a]
       set faces_b [dict get $macro_faces $b]
-      if {$gap_y == 0 && [$box_a yMax] == [$box_b yMin]} {
+      if {$gap_y >= 0 && [$box_a yMax] <= [$box_b yMin]} {
         set apart [expr {$faces_a eq "south" && $faces_b eq "north"}]
-      } elseif {$gap_y == 0} {
+      } elseif {$gap_y >= 0} {
         set apart [expr {$faces_a eq "north" && $faces_b eq "south"}]
-      } elseif {[$box_a xMax] == [$box_b xMin]} {
+      } elseif {[$box_a xMax] <= [$box_b xMin]} {
         set apart [expr {$faces_a eq "west" && $faces_b eq "east"}]
       } else {
         set apart [expr {$faces_a eq "east" && $faces_b eq "west"}]
       }
       if {!$apart} {
-        lappend faults "$a and $b abut but are not back to back"
+        lappend faults [format "%s and %s leave a channel of %.2f um" $a $b [microns $channel]]
+      } elseif {abs($channel - [dbu $macro_pair_gap]) > $grid} {
+        lappend faults [format "%s and %s stand back to back %.2f um apart, not %.2f um" $a $b [microns $channel] $macro_pair_gap]
       }
-    } elseif {$channel < [dbu $macro_channel]} {
-      lappend faults [format "%s and %s leave a channel of %.2f um" $a $b [microns $channel]]
     }
   }
 }
@@ -184,7 +188,7 @@ foreach fault $faults {
 if {[llength $faults] > 0} {
   error "macros: [llength $faults] faults in the macro placement"
 }
-puts "macros: [llength $names] macros inside the L, outside the notch, on the grid, channels of [format %.0f $macro_channel] um or back to back"
+puts "macros: [llength $names] macros inside the L, outside the notch, on the grid, channels of [format %.0f $macro_channel] um or back to back [format %.0f $macro_pair_gap] um apart"
 
 # halos
 # rows are cut around each macro, so that no cell is placed against its edges

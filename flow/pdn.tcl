@@ -248,6 +248,28 @@ proc clear_of {boxes net box clearance} {
   return 1
 }
 
+# every TopMetal1 to TopMetal2 via of the grid, whatever its net
+proc cut_boxes {} {
+  set boxes {}
+  foreach net {VDD VSS} {
+    foreach swire [[$::block findNet $net] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2"} {
+          lappend boxes [list $net [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
 proc add_box {net layer side box} {
   set swire [odb::dbSWire_create [$::block findNet $net] ROUTED]
   odb::dbSBox_create $swire $layer {*}[die_box $side $box] STRIPE
@@ -303,11 +325,31 @@ foreach inst [$block getInsts] {
   set boxes1 [supply_boxes TopMetal1]
   set boxes2 [supply_boxes TopMetal2]
   set clearance [expr {round($ring_spacing * $dbu)}]
+  # a pad wire's via keeps clear of the straps' vias on the ring, which it would otherwise overlap
+  set cut_clearance [expr {round(2.0 * $dbu)}]
   set placed 0
   set margin [expr {round(5.0 * $dbu)}]
-  for {set along [expr {$pin_a1 + $margin}]} {$along + $wire <= $pin_a2 - $margin} {incr along [expr {$wire + $margin}]} {
+  set cuts [cut_boxes]
+  set step [expr {round($dbu)}]
+  set ring_centre [expr {($ring_u1 + $ring_u2) / 2}]
+  for {set along [expr {$pin_a1 + $margin}]} {$along + $wire <= $pin_a2 - $margin} {incr along $step} {
     set span [list $along [expr {$along + $wire}]]
     set centre [expr {$along + $wire / 2}]
+    set via_centres [list $ring_centre]
+    if {$net eq "VSS" && $ring_layer eq "TopMetal1"} {
+      lappend via_centres [expr {$pad_edge + $wire / 2}]
+    }
+    set via_clear 1
+    foreach inward $via_centres {
+      set half [expr {$wire / 2}]
+      set via_box [list [expr {$centre - $half}] [expr {$centre + $half}] [expr {$inward - $half}] [expr {$inward + $half}]]
+      if {![clear_of $cuts {} [die_box $side $via_box] $cut_clearance]} {
+        set via_clear 0
+      }
+    }
+    if {!$via_clear} {
+      continue
+    }
     if {$net eq "VDD"} {
       set main [list {*}$span $pin_u1 $ring_u2]
       if {![clear_of $boxes2 $net [die_box $side $main] $clearance]} {
@@ -337,6 +379,7 @@ foreach inst [$block getInsts] {
       add_via $net $side $centre [expr {($ring_u1 + $ring_u2) / 2}]
     }
     incr placed
+    incr along [expr {$wire + $margin - $step}]
   }
   if {$placed < 2} {
     error "pdn: [$inst getName] has room for $placed wires to its ring, two at least are needed"

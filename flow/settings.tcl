@@ -22,14 +22,15 @@ if {[info exists ::env(PNR_DIR)]} {
 }
 
 # floorplan outline
-# the first estimate stands until RTL freeze; with both sizes empty the outline is derived from
-# the target utilization over the L and the synthesized cell area
-set core_width 2210.0
-set core_height 2420.0
+# frozen with the RTL: both sizes are left empty, so that the outline is derived from the target utilization
+# over the L and the synthesized cell area; a size set here would override the derivation
+set core_width ""
+set core_height ""
 set target_utilization 0.52
 set utilization_tolerance 0.05
-# scan flops, clock tree and repair buffers on top of the synthesized cell area
-set cell_area_growth 1.20
+# scan flops, clock tree and repair buffers on top of the synthesized cell area, as measured on the routed
+# layout of the frozen netlist (916,032 um2 of logic cells against 704,242 um2 synthesized)
+set cell_area_growth 1.30
 set notch_fraction 0.35
 set site_name CoreSite
 set seal_ring_width 70.0
@@ -92,6 +93,8 @@ set macro_masters {
   firh RM_IHPSG13_1P_64x64_c2_bm_bist
 }
 set macro_channel 40.0
+# back-to-back pairs stand apart, since their Metal4 supply pins short where the macros abut
+set macro_pair_gap 4.0
 set lane_channel 400.0
 set butterfly_channel 280.0
 set sample_history_gap 300.0

@@ -154,3 +154,8 @@ layout = "build/pnr"
 synth = "build/synth/ssl_chip.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
+
+# registers that synthesis joins
+[[retimed]]
+registers = ["u_core.u_samples.*", "u_core.sh*"]
+reason = "synthesis joins the sample store's four SRAM request registers, which hold equal values from reset on, and the flags that follow them; the equivalence checker proves the placed netlist equal to the RTL with registers free"
