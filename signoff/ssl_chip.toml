@@ -159,3 +159,7 @@ gds = "$layout/6_final.gds"
 [[retimed]]
 registers = ["u_core.u_samples.*", "u_core.sh*"]
 reason = "synthesis joins the sample store's four SRAM request registers, which hold equal values from reset on, and the flags that follow them; the equivalence checker proves the placed netlist equal to the RTL with registers free"
+
+# the kit's main rules and density; the extra rules are left out as at a release of this size
+[decks]
+extra_rules = false
