@@ -368,3 +368,17 @@ Test
 All clk_in and SPI flip-flops are on six balanced scan chains between scan_in[5:0] and scan_out[5:0]; the TAP's flip-flops are not. Flip-flops are replaced by scan flip-flops after the floorplan and stitched by location after global placement. No chain ends on a synchronizer's first stage. Negative-edge flip-flops sit at the start of their chain or behind a lockup latch.
 
 Memory BIST runs March C- at 122.88 MHz through the macros' BIST ports. The controller broadcasts address, pattern bit and control through pipeline registers to a collar in every memory wrapper, which compares the registered read data and keeps a sticky fail flag. A_BIST_BM is tied to all ones, and each collar fans one pattern bit out to the data inputs, so hold delay is added once ahead of the fan-out. The macros are tested in seven groups of at most two 512x64 macros, so that the SRAM power stays within the search's, for which the grid is sized (design review R7). From the kit's Liberty access energies, two 512x64 macros accessed every cycle draw about 18 mW, against about 17 mW for the two phase macros read every cycle during the search; all 13 at once would draw about 108 mW. One pass of March C- is 10 accesses a word, so the groups take 5 x 5,120 + 2,560 + 640 = 28,800 cycles plus about 1,000 of overhead, about 0.24 ms.
+
+Floorplan, power grid and clock tree
+------------------------------------
+
+The floorplan document derives the outline and lists the pads and macros. The die is 3,127 um square with a 2,378.40 x 2,404.08 um core, whose north-east notch (35% of each side) holds no rows, cells, straps or routes. The PDM pads stand on the west edge, the host pads and clk_in on the south, and JTAG and scan on the east below the notch. The phase macros stand end to end under the notch facing the lane channel, the four plane macros form a back-to-back block below it, and the sample history, FFT and FIR history macros line the west and north edges beside the logic that uses them.
+
+The grid runs a TopMetal1 and TopMetal2 ring along the L, TopMetal1 and TopMetal2 straps over the core, Metal5 straps over each SRAM down to its Metal4 supply pins, and Metal1 rails on the rows. Each of the twelve core supply pads joins the ring through three or four 10 um wires.
+
+The clk_in trunk runs from its pad to a root buffer at the centre of the register mass on Metal4 and Metal5, at twice the minimum width and spacing, and the tree below it reaches every register and SRAM clock pin with a fan-out of eight at most. spi_sck and jtag_tck have trees of their own.
+
+RTL freeze
+----------
+
+The RTL is frozen. The outline above was set from it at 52% utilization over the L, from the cell area of its routed layout, and die_area_um2 is 9,778,129. A later change to the RTL needs a reason from a sign-off report, a review finding or a failing test.
