@@ -6,7 +6,7 @@ include checks/Makefile.power
 SIGNOFF_CONFIG := signoff/ssl_chip.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci model_test cases cases_check function early signoff unit_corr placed_equivalence runs_picture pad_list
+.PHONY: all ci model_test cases cases_check function early signoff unit_corr placed_equivalence runs_picture pad_list power_sources
 
 all: place
 
@@ -37,9 +37,16 @@ placed_equivalence: place
 # what every landing must pass
 ci: tools_check model_test cases_check unit_corr function place placed_equivalence early floorplan_check
 
-# the whole sign-off, on the routed design
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+# the whole sign-off on the routed design, then the project's own checks of what it does not judge;
+# every step runs, and the target fails if any of them failed
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) floorplan_check FLOORPLAN_CHECK_DEF=$(PNR_DIR)/6_final.def || status=1; \
+	$(MAKE) scan_shift SCAN_SHIFT_NETLIST=$(PNR_DIR)/6_final.v || status=1; \
+	$(MAKE) xprop bist_jtag || status=1; \
+	$(MAKE) power_checks || status=1; \
+	exit $$status
 
 # unit bench of the correlation path at every accepted lane count, lane valid bits included
 UNIT_CORR_DIR := build/unit_corr_bench
@@ -65,3 +72,7 @@ runs_picture: $(PNR_DIR)/3_place.png
 # the pad list and pin order, generated from the floorplan
 pad_list: $(PNR_DIR)/1_floorplan.def
 	python3 flow/pad_list.py flow/settings.tcl $(PNR_DIR)/1_floorplan.def doc/pads.rst
+
+# where the supply pads feed the grid, for the sign-off's IR drop
+power_sources: $(PNR_DIR)/6_final.def
+	python3 flow/power_sources.py $(PNR_DIR)/6_final.def signoff/ssl_chip.sources.toml

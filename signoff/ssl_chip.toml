@@ -1,4 +1,4 @@
-include = "signoff/ssl_chip.limits.toml"
+include = ["signoff/ssl_chip.limits.toml", "signoff/ssl_chip.sources.toml"]
 design = "design.json"
 
 # pad views beside the kit's cells
