@@ -66,8 +66,8 @@ unit_corr:
 	done
 
 # the small layout picture kept in runs/
-runs_picture: $(PNR_DIR)/3_place.png
-	convert $(PNR_DIR)/3_place.png -resize 480x480 -colors 64 runs/placed.png
+runs_picture: $(PNR_DIR)/6_final.png
+	convert $(PNR_DIR)/6_final.png -resize 480x480 -colors 64 runs/routed.png
 
 # the pad list and pin order, generated from the floorplan
 pad_list: $(PNR_DIR)/1_floorplan.def

@@ -51,3 +51,12 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - 162 (supply only)
      - 0.916
      - r04_first_route
+   * - frozen outline, 52% over the L
+     - GDS
+     - +0.493
+     - 0
+     - +0.003 (mbist, fast)
+     - 0
+     - 0
+     - 0.918
+     - r06_frozen_outline
