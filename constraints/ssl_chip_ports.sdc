@@ -52,7 +52,3 @@ set_max_delay 20.0 -to [get_ports irq]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-
-# scan
-# the scan outputs are read only in scan shift, which times them at 25 MHz; here they are bounded by that period
-set_max_delay 40.0 -to [get_ports {scan_out[*]}]
