@@ -94,18 +94,26 @@ class ClockTrace:
 
 
 def scan_source(netlist, cells, trace, net):
-    """The flop or input pad that drives a net through buffers and delay cells, as (instance, pin)."""
+    """The flop or input pad that drives a net through buffers, delay cells and inverter pairs, as (instance, pin).
+
+    An odd number of inverters makes the last inverter the source, so that the chain check reports it."""
+    polarity = 1
+    inverter = None
     while net in trace.drivers:
         instance, pin = trace.drivers[net]
         function, stops = cells.function(instance.cell, pin)
         variables = liberty.names_in(function or "") - stops
         if len(variables) != 1 or cells.cells[instance.cell].children("ff") or instance.cell.startswith("sg13g2_IOPad"):
-            return instance, pin
+            return (instance, pin) if polarity == 1 else inverter
         variable = variables.pop()
-        if unate(function, variable) != 1:
+        sense = unate(function, variable)
+        if sense not in (1, -1):
             return instance, pin
+        if sense == -1:
+            inverter = (instance, pin)
+        polarity *= sense
         net = netlist.single_net(instance, variable)
-    return None, net
+    return (None, net) if polarity == 1 else inverter
 
 
 def cone_sources(netlist, cells, trace, net, limit=20):
