@@ -60,3 +60,12 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - 0
      - 0.918
      - r06_frozen_outline
+   * - scan enable gate trial
+     - detailed placement
+     - -3.012
+     - -44.3
+     - 
+     - 
+     - 
+     - 0.871
+     - r07_scan_enable_gate_trial
