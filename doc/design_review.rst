@@ -26,7 +26,7 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - A synchronized copy of test mode on a scan chain would load shift data at the second shift edge, drop test mode, return the SPI flip-flops to spi_sck and let shift data reset the core.
      - serious
      - Test mode comes straight from the TAP's instruction flip-flop, which is not on a chain, and is listed as a static crossing.
-     - scan shift simulation of the netlist through all six chains, test mode entered through the TAP pins (not written yet)
+     - scan shift simulation of the routed netlist through all six chains, test mode entered through the TAP pins (make scan_shift), whose built-in run that drops test mode at the second shift edge fails
    * - R4
      - TDO launched on the falling edge of TCK and strobed on the next rising edge leaves 3.5 ns after a 20 ns output delay, less than the output pad alone.
      - serious
@@ -46,7 +46,7 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - At-speed BIST of all 13 macros at once draws about 108 mW, six times the SRAM power that the grid is sized for.
      - serious
      - BIST runs in seven groups of at most two 512x64 macros, each within the search's SRAM power.
-     - the group arithmetic in the specification; the BIST netlist simulation through JTAG (not written yet)
+     - the group arithmetic in the specification; memory BIST through the JTAG pins on the routed netlist (make bist_jtag), which checks that at most two 512x64 macros run at once
    * - R8
      - The cell limit of 64,000 lets the synthesized netlist reach 96,000 cells, three times the estimate.
      - minor
@@ -61,14 +61,14 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - With jtag_trst_n undriven and TCK idle, scan mode or the BIST start could power up set, leaving the SPI port dead or BIST running at boot.
      - minor
      - jtag_trst_n is held low by a board pull-down when no tester is attached. The interface and integration documents say so.
-     - bench run test=reset_jtag; gate-level simulation from all ones
+     - bench run test=reset_jtag; gate-level simulation from all ones, which fails on the final netlist because scan_en is not gated in functional operation (open)
    * - R11
      - Hold at the macro inputs needs up to 1.05 ns at the slow corner on up to 1,600 functional pins.
      - minor
      - Budget corrected. BIST masks are tied and each BIST pattern bit gets its hold delay once ahead of its fan-out.
-     - hold slack at fast and slow in sign-off; hold buffer count in the run record (not run yet)
+     - hold slack at fast and slow in sign-off (passed); about 1,850 hold buffers, mostly ahead of SRAM data pins, in the first route record
    * - R12
      - The board loads of 5 pF and 10 pF exceed the output pads' Liberty max_capacitance.
      - minor
      - The pads' outside pins are listed with that reason and held to their tables' range. irq uses IOPadOut16mA.
-     - sign-off electrical check (not run yet)
+     - sign-off electrical check (passed, the pads' outside pins held to their tables' range)
