@@ -69,3 +69,12 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - 
      - 0.871
      - r07_scan_enable_gate_trial
+   * - second whole sign-off, frozen outline
+     - sign-off
+     - +0.586
+     - 0
+     - +0.034
+     - 0
+     - 0 router; 4,825 fill DRC
+     - 0.918
+     - r08_second_signoff
