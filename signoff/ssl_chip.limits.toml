@@ -106,3 +106,8 @@ output_ns = [0.0, 16.0]
 [[goal]]
 figure = "bench_max_hop_latency_cycles"   # FIGURE hop_latency_cycles: a hop's last sample to its interrupt, worst hop
 max = 600000
+
+[[goal]]
+figure = "die_area_um2"                    # outline frozen with the RTL at 52% over the L: 3,127 um square
+min = 9768000
+max = 9789000
