@@ -74,7 +74,46 @@ Data flow
      - sram_512x64, sram_256x48, sram_64x64, clock_gate, clock_mux, sync_bit, pad_*
      - the only places where kit cells and macros are instantiated
 
-LANES, a parameter of ssl_core, is 4. The plan allowed 4 to 8, and the first synthesis showed that four lanes come nearest the estimate of 32,000 cells, since each lane adds only about 380 cells.
+LANES, a parameter of ssl_core, is 4. The plan allowed 4 to 8. Each lane adds only about 380 cells, so four lanes give the smallest design that meets the hop deadline.
+
+Size
+----
+
+The planned size is the measured one. The first synthesis at four lanes gave 41,584 standard cells (39,247 without buffers and ties, 8,007 registers, 0.704 mm2), about 30% above the plan's early estimate of 32,000. The present RTL synthesizes to 41,927 cells (39,426 without buffers and ties, 0.711 mm2). The first synthesis divides among the units as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Main content
+   * - fft_engine
+     - 9,281
+     - four 25 x 8 partial-product multipliers a twiddle product, pipelined for the slow corner
+   * - cordic_polar
+     - 6,200
+     - seven pipelined double rotations on 27-bit vectors, one bin a cycle
+   * - peak_search
+     - 4,819
+     - running and reported peaks of 28 pairs
+   * - regs
+     - 3,778
+     - registers, results latched at the report, hop latency counter
+   * - cic_decim
+     - 3,372
+     - six 17-bit states for each of eight microphones
+   * - corr_engine
+     - 2,584
+     - pair select and four lanes
+   * - sample_store
+     - 2,576
+     - ring addressing, staging and window port
+   * - hb_fir
+     - 1,968
+     - shared multiplier and accumulator
+   * - others
+     - 7,000
+     - memory wrappers and collars, plane update, TDM, detector, SPI, TAP, BIST
 
 Decimation
 ----------

@@ -79,3 +79,26 @@ In the third whole sign-off the check caught 28 of 30 over all modules (2 others
      - fft_engine, a constant in the BIST branch of multiply_valid_q
      - one extra valid pulse enters the idle FFT right after BIST, during the init sequence, and everything it touches is cleared or rewritten at the next hop start before it is read
 
+
+Trials on survivors 92, 97 and 105
+----------------------------------
+
+Each of the three was tried with bench cases written for it, run on the check's own mutated design (all mutants behind one select) with the mutant off and on, and compared line by line: every word read over SPI and a running sum of all output pins in every cycle. A copy of the RTL with the three mutations typed in, run beside the real logic, counted the cycles in which the mutated register differed. No case made an output differ, and the bench is unchanged by them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Cases tried
+     - What was seen
+   * - 92
+     - workload, tone, bist_mid_search, and a case that reads the plane and the detector registers over SPI all through two forced searches
+     - in up to 14,336 valid folds a run, fold_pair never differed while a fold was valid; the shortest gap from a fold write to the next lag group's start was 244 cycles, with host plane reads stealing port cycles
+   * - 97
+     - the same register-reading case, which reads VAD_SPREAD every 900 cycles around the detector's decision
+     - VAD_SPREAD shows the spread loaded at the search's report, so a read right after the decision shows the old hop's value with or without the mutant; the shortest gap from a decision to a report was 458,774 cycles
+   * - 105
+     - BIST started at five points of a hop's transform and once while the FFT was idle, each followed by a processed even or odd hop checked against the model
+     - the extra pulse either changes nothing, or writes FFT address 0 or one phase-store field during the init sequence; the next hop overwrites both before any read
+
+The reasons in the table above hold for all three, and they stay listed as survivors.
