@@ -126,6 +126,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops become scan flip-flops after the floorplan and the six chains are stitched by location after global placement"
 
+# the clock gate monitor binds to the kit's gate cells, which the main bench may not reach into, so it runs
+# here on RTL alone: memory BIST with a short scan mode entry, and a hop followed by one in test mode
+[[extra_bench]]
+top = "ssl_tb"
+files = ["tb/ssl_tb_pkg.sv", "tb/spi_master.sv", "tb/jtag_driver.sv", "tb/pdm_mics.sv", "tb/tdm_receiver.sv",
+         "tb/ssl_tb.sv", "tb/clock_gate_monitor.sv"]
+plusargs = ["+test=jtag +clock_gates", "+test=tone +hops=1 +clock_gates"]
+
 # memories, the kit's own views and models
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

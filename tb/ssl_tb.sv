@@ -109,6 +109,22 @@ module ssl_tb;
   longint irq_cycle = 0;
   logic irq_previous = 1'b0;
 
+  // clock gate windows, followed when +clock_gates says that the gate monitor is bound
+  bit clock_gates = 0;
+  bit run_writing = 0;
+  bit capture_live = 0;
+  int capture_seen = 0;
+  longint window_hop = -1;
+  bit window_processed = 0;
+  bit window_reported = 0;
+  int window_irqs = 0;
+  longint fire_hop = -1;
+  bit fire_expected = 0;
+  longint report_hop = -1;
+  bit bist_window = 0;
+  longint bist_end = 0;
+  longint bist_requested = -1;
+
   tdm_receiver u_tdm (
     .tdm_bclk(tdm_bclk),
     .tdm_fsync(tdm_fsync),
@@ -330,14 +346,23 @@ module ssl_tb;
       shadow[(address + i) % 128] = written_value((address + i) % 128, shadow[(address + i) % 128], u_spi.tx[i]);
   endfunction
 
+  function automatic bit run_after_write(int address, int words);
+    for (int i = 0; i < words; i++)
+      if ((address + i) % 128 == CTRL && (u_spi.tx[i] & RUN) != 0)
+        return 1;
+    return 0;
+  endfunction
+
   task automatic reg_write_burst(input int address, input int words, input bit early_end = 0);
     bit tdm_next;
     tdm_next = tdm_after_write(address, words);
     if (tdm_next)
       tdm_on = 1;
+    run_writing = run_after_write(address, words);
     u_spi.write_words(address[6:0], words, early_end);
     shadow_write(address, words);
     tdm_on = tdm_next;
+    run_writing = 0;
   endtask
 
   task automatic reg_write(input int address, input logic [15:0] value, input bit early_end = 0);
@@ -473,8 +498,18 @@ module ssl_tb;
 
   task automatic mbist_control(input logic run, input logic [12:0] select);
     logic [63:0] data_out;
+    if (run) begin
+      bist_window = 1;
+      bist_end = longint'(1) << 62;
+    end
     load_instruction(IR_MBIST_CTRL);
     u_jtag.dr_scan(14, {50'b0, run, select}, data_out);
+    if (run && bist_window) begin
+      bist_requested = cycle;
+      bist_end = cycle + bist_cycles(select) + BIST_SLACK;
+    end
+    if (!run && bist_window && bist_end > cycle + BIST_STOP)
+      bist_end = cycle + BIST_STOP;
   endtask
 
   task automatic mbist_status(output logic [13:0] status);
@@ -534,6 +569,83 @@ module ssl_tb;
     shadow[HOP_COUNT] = 16'h0;
   endtask
 
+  // clock gate windows
+  // the cycle's windows are set at the rising edge, and the monitor reads them at the falling edge
+  function automatic void follow_windows();
+    longint since;
+    longint hop;
+    longint offset;
+    bit datapath;
+    bit transform;
+    bit search;
+
+    gate_cycle = cycle;
+    gates_judged = watching;
+    shift_allowed = scan_mode && scan_en === 1'b1;
+
+    // reset stops every unit, and a capture start follows the init sequence after reset or BIST
+    if (rst_n !== 1'b1) begin
+      capture_live = 0;
+      bist_window = 0;
+      bist_requested = -1;
+    end
+    if (capture_starts != capture_seen) begin
+      capture_seen = capture_starts;
+      capture_live = 1;
+      bist_window = 0;
+      bist_requested = -1;
+      window_hop = -1;
+      fire_hop = -1;
+      report_hop = -1;
+    end
+    if (bist_window && cycle > bist_end)
+      bist_window = 0;
+
+    // BIST stops the datapath within the time the PDM clocks are given to stop, until capture restarts
+    datapath = capture_live && !(bist_requested >= 0 && cycle >= bist_requested + BIST_STOP);
+    transform = 0;
+    search = 0;
+    if (capture_live) begin
+      since = cycle - capture_start;
+      hop = since / HOP_CYCLES - 1;
+      offset = since - (hop + 1) * HOP_CYCLES;
+      if (hop != window_hop) begin
+        window_hop = hop;
+        window_processed = 0;
+        window_reported = 0;
+        window_irqs = irq_count;
+      end
+      if (hop >= 0) begin
+        if (offset < HOP_END_SPREAD && ((shadow[CTRL] & RUN) != 0 || run_writing))
+          window_processed = 1;
+        if (irq_count != window_irqs || report_hop == hop)
+          window_reported = 1;
+        transform = window_processed && offset < TRANSFORM_END;
+        search = window_processed && !(fire_hop == hop && !fire_expected) && offset >= SEARCH_START
+                 && offset < SEARCH_END && !window_reported;
+      end
+    end
+
+    may_run[FFT_GATE] = datapath && transform;
+    may_run[CORDIC_GATE] = datapath && transform;
+    may_run[LANE_GATE] = datapath && search;
+    may_run[BIST_GATE] = bist_window;
+  endfunction
+
+  function automatic string gate_spans(longint floor);
+    string text;
+    text = "";
+    for (int unit = 0; unit < BIST_GATE; unit++) begin
+      if (unit > 0)
+        text = {text, ", "};
+      if (first_pulse[unit] < 0)
+        text = {text, gate_name(unit), " closed"};
+      else
+        text = {text, $sformatf("%s %0d to %0d", gate_name(unit), first_pulse[unit] - floor, last_pulse[unit] - floor)};
+    end
+    return text;
+  endfunction
+
   // hops
   longint worst_latency = -1;
 
@@ -555,9 +667,12 @@ module ssl_tb;
     floor = capture_start + longint'(HOP_CYCLES) * (hop + 1);
     fire = records[record * HOP_WORDS + RECORD_FIRE][0];
     status_before = shadow[STATUS] & (VAD | FRESH);
+    fire_hop = hop;
+    fire_expected = fire;
 
     // before the end
     wait_until_cycle(floor - 900);
+    clear_pulse_marks();
     shadow[STATUS] = status_before;
     shadow[HOP_COUNT] = hop;
     known[STATUS] = 1;
@@ -597,6 +712,7 @@ module ssl_tb;
       fail($sformatf("hop %0d not reported within 600,000 cycles of its end", hop));
       return;
     end
+    report_hop = hop;
     check(irq_count == irqs_before + (by_irq ? 1 : 0), "interrupts for one hop");
 
     // with IRQ_EN clear, irq follows HOP_DONE only once IRQ_EN is written
@@ -646,6 +762,8 @@ module ssl_tb;
     known[HOP_LATENCY_LO] = 1;
     known[HOP_LATENCY_HI] = 1;
     $display("hop %0d: reported %0d cycles after its last PDM bit, HOP_LATENCY %0d, detector %0d", hop, measured, latency, fire);
+    if (clock_gates)
+      $display("hop %0d: clock gates open in cycles after the floor: %s", hop, gate_spans(floor));
 
     // plane at the ends of the lag grid; pair 27 is also reached through pair field 31 on later hops
     for (int pair = 0; pair < PAIRS; pair++) begin
@@ -690,6 +808,37 @@ module ssl_tb;
       run_hop(hop, hop, 1);
     expect_tdm_frames((cycle - capture_start) / FRAME_CYCLES - 3);
     print_latency();
+    if (clock_gates)
+      test_mode_hop(hops);
+  endtask
+
+  // the next hop runs in test mode with scan_en low, where every clock gate must follow its own enable
+  task automatic test_mode_hop(input int hop);
+    longint floor;
+    longint earlier [GATES];
+
+    floor = capture_start + longint'(HOP_CYCLES) * (hop + 1);
+    tap_start();
+    wait_until_cycle(floor - 2000);
+    scan_en = 1'b0;
+    load_instruction(IR_SCAN_MODE);
+    for (int unit = 0; unit < GATES; unit++)
+      earlier[unit] = gate_pulses[unit];
+    clear_pulse_marks();
+
+    // through the transform and into the search
+    wait_until_cycle(floor + TRANSFORM_END + 2000);
+    for (int unit = 0; unit < BIST_GATE; unit++)
+      check(gate_pulses[unit] > earlier[unit], $sformatf("%s clock gate never opened in test mode", gate_name(unit)));
+    check(gate_pulses[BIST_GATE] == earlier[BIST_GATE], "BIST controller clocked in test mode while idle");
+    $display("hop %0d in test mode: clock gates open in cycles after the floor: %s", hop, gate_spans(floor));
+    load_instruction(IR_BYPASS);
+
+    // the core's state is undefined after test mode
+    pulse_reset(20);
+    first_access();
+    reg_dump(ID, 128);
+    u_jtag.trst_n = 1'b0;
   endtask
 
   task automatic test_silence(input int hops);
@@ -1255,6 +1404,7 @@ module ssl_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("hops=%d", hops));
+    clock_gates = $test$plusargs("clock_gates");
     case (test_name)
       "workload": watchdog_cycles = 3 * HOP_CYCLES + 700000;
       "tone": watchdog_cycles = 3 * HOP_CYCLES + 700000;
@@ -1274,6 +1424,9 @@ module ssl_tb;
 
     while (!finished)
       #1000;
+    if (clock_gates || gates_found != 0)
+      for (int unit = 0; unit < GATES; unit++)
+        check(gates_found[unit], $sformatf("no monitor bound to the %s clock gate", gate_name(unit)));
     if (failures == 0 && passes > 20) begin
       $display("%0d checks passed", passes);
       $display("BENCH PASS");
@@ -1281,6 +1434,17 @@ module ssl_tb;
       $display("BENCH FAIL %0d failures, %0d checks passed", failures, passes);
     end
     $finish;
+  end
+
+  // a bound monitor turns the windows on even without +clock_gates
+  initial begin
+    wait (started);
+    @(posedge clk_in);
+    if (clock_gates || gates_found != 0)
+      forever begin
+        follow_windows();
+        @(posedge clk_in);
+      end
   end
 
   // watchdog

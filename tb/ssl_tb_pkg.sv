@@ -129,4 +129,73 @@ package ssl_tb_pkg;
   localparam logic [12:0] ALL_MACROS = 13'h1FFF;
   localparam logic [12:0] FIRH_ONLY = 13'h0040;
 
+  // clock gates, written by the bench and read by the monitor bound to the gate cells
+  localparam int FFT_GATE = 0;
+  localparam int CORDIC_GATE = 1;
+  localparam int LANE_GATE = 2;
+  localparam int BIST_GATE = 3;
+  localparam int GATES = 4;
+
+  function automatic string gate_name(int unit);
+    case (unit)
+      FFT_GATE: return "FFT";
+      CORDIC_GATE: return "CORDIC";
+      LANE_GATE: return "lane";
+      BIST_GATE: return "BIST controller";
+      default: return "unlisted";
+    endcase
+  endfunction
+
+  longint gate_cycle = 0;
+  bit gates_judged = 0;
+  bit shift_allowed = 0;
+  bit [GATES-1:0] may_run = '0;
+  bit [GATES-1:0] gates_found = '0;
+  longint gate_pulses [GATES] = '{default: 0};
+  longint first_pulse [GATES] = '{default: -1};
+  longint last_pulse [GATES] = '{default: -1};
+
+  // unit windows in cycles from a hop's floor
+  // the hop ends within HOP_END_SPREAD of it, and each bound below is widened by a tenth of the schedule's
+  // transform and search lengths at four lanes
+  localparam longint HOP_END_SPREAD = 1000;
+  localparam longint TRANSFORM_CYCLES = 46000;
+  localparam longint SEARCH_CYCLES = 458774;
+  localparam longint TRANSFORM_END = HOP_END_SPREAD + TRANSFORM_CYCLES + TRANSFORM_CYCLES / 10;
+  localparam longint SEARCH_START = TRANSFORM_CYCLES - TRANSFORM_CYCLES / 10;
+  localparam longint SEARCH_END = TRANSFORM_END + SEARCH_CYCLES + SEARCH_CYCLES / 10;
+
+  // BIST windows in cycles from the update of MBIST_CTRL
+  // BIST_SLACK covers the 80 or so cycles of start, group changes and release, and the run level's synchronizer
+  localparam longint BIST_STOP = 200;
+  localparam longint BIST_SLACK = 200;
+
+  // 24 accesses a word of every selected group
+  function automatic longint bist_cycles(logic [12:0] select);
+    longint words;
+    words = 0;
+    if (select[1:0] != 0)
+      words += 512;
+    if (select[3:2] != 0)
+      words += 512;
+    if (select[8:7] != 0)
+      words += 512;
+    if (select[10:9] != 0)
+      words += 512;
+    if (select[12:11] != 0)
+      words += 512;
+    if (select[5:4] != 0)
+      words += 256;
+    if (select[6])
+      words += 64;
+    return 24 * words;
+  endfunction
+
+  function automatic void clear_pulse_marks();
+    for (int unit = 0; unit < GATES; unit++) begin
+      first_pulse[unit] = -1;
+      last_pulse[unit] = -1;
+    end
+  endfunction
+
 endpackage
