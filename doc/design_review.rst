@@ -81,9 +81,9 @@ The plan was reviewed before design work against the requirements alone, which g
      - scan_en has no pull-down and no gating, so it drives the scan flip-flops' enable and the clock gates' test enable directly. With no tester attached, test mode is 0, but an open scan_en that drifts or couples high for one clk_in edge shifts every chain and corrupts state, configuration and results with nothing to reset them. Functional simulation and timing hold scan_en at 0 and do not show it.
      - serious
      - scan_en passes one instantiated AND gate with the TAP's test mode flop (scan_enable_gate), and its output alone drives the clock gates' test enable and, after the scan swap, every scan flip-flop's enable. The pad list and the integration notes ask for a board pull-down on scan_en.
-     - bench run test=reset_jtag, which toggles scan_en and scan_in with the TAP in reset, on the RTL and in the sign-off's gate-level runs of the final netlist; the placement check, which traces the gate's inputs to the scan_en pad and the test mode flop and its output to every scan enable pin
+     - bench run test=reset_jtag, which toggles scan_en and scan_in with the TAP in reset, on the RTL and in the sign-off's gate-level runs of the final netlist; the placement check, which traces the gate's inputs to the scan_en pad and the test mode flop and its output to every scan enable pin; the clock gate monitor of the extra bench, whose test-mode hop with scan_en low requires every gate's test enable to stay low
    * - R15
      - The supply checks took their load from the whole workload run with no window. The search fills most but not all of each hop, and during it the phase macros are read every cycle, so the averaged load understates the grid's real peak. A grid that just meets its limits on the average exceeds them in every search.
      - serious
      - The project's static drop and current-density checks take the activity of a window wholly inside the second hop's search, with decimation and TDM running, and apply the 1.25 factor to that power. The sign-off command's own drop check stays on the whole run at 1 x.
-     - make ir_search and make current_density_search on the routed netlist and layout, whose run fails unless the lane clock stays enabled over the whole window
+     - make ir_search and make current_density_search on the routed netlist and layout, whose run fails unless the lane clock stays enabled over the whole window and every signal pin, the macros' read data included, takes its activity from the window

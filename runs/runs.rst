@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design, with the figure of the stage it reached. Slack is at the slow corner (1.08 V, 125 C) in the func mode unless stated. A record of each run that decided something is beside this table.
+Each row is one run of the flow on the full design, with the figure of the stage it reached. Slack is at the slow corner (1.08 V, 125 C) in the func mode unless stated. A record of each run that decided something is beside this table, and the last column names the commit that landed it.
 
 .. list-table::
    :header-rows: 1
@@ -15,6 +15,7 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - DRC
      - Cell area (mm2)
      - Record
+     - Landed in
    * - synthesis, LANES = 6
      - synthesis
      - -1.74
@@ -24,6 +25,7 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - 
      - 0.718
      - r01_first_synthesis
+     - cbe7a45
    * - synthesis, LANES = 4
      - synthesis
      - -1.66
@@ -33,6 +35,7 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - 
      - 0.704
      - r01_first_synthesis
+     - cbe7a45
    * - first placement, LANES = 4
      - detailed placement
      - -0.965 (clk_in +0.091)
@@ -42,6 +45,7 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - 
      - 0.870
      - r02_first_placement
+     - 2590f55
    * - first route, plan's outline
      - GDS
      - +0.204 (sign-off +0.345)
@@ -51,6 +55,7 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - 162 (supply only)
      - 0.916
      - r04_first_route
+     - 5bff2e4
    * - frozen outline, 52% over the L
      - GDS
      - +0.493
@@ -60,6 +65,7 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - 0
      - 0.918
      - r06_frozen_outline
+     - 966e6c9
    * - scan enable gate trial
      - detailed placement
      - -3.012
@@ -69,6 +75,7 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - 
      - 0.871
      - r07_scan_enable_gate_trial
+     - 014c883
    * - second whole sign-off, frozen outline
      - sign-off
      - +0.586
@@ -78,6 +85,7 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - 0 router; 4,825 fill DRC
      - 0.918
      - r08_second_signoff
+     - 975cb17
    * - scan enable gate in the RTL, wider memory BIST
      - detailed placement
      - -0.941
@@ -87,6 +95,7 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - 
      - 0.874
      - r09_scan_enable_gate_and_eco
+     - 596c923
    * - same, routed with the ECO stage
      - GDS
      - +0.546
@@ -96,6 +105,7 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - 0
      - 0.917
      - r09_scan_enable_gate_and_eco
+     - 596c923
    * - third whole sign-off
      - sign-off
      - +0.556
@@ -105,6 +115,7 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - 0 router; 0 DRC
      - 0.917
      - r10_third_signoff
+     - 596c923
    * - whole sign-off after the recording, SIGNOFF PASS
      - sign-off
      - +0.556
@@ -114,3 +125,4 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - 0 router; 0 DRC
      - 0.917
      - r10_third_signoff
+     - e680261
