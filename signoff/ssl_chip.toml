@@ -171,3 +171,58 @@ reason = "synthesis joins the sample store's four SRAM request registers, which 
 # the kit's main rules and density; the extra rules are left out as at a release of this size
 [decks]
 extra_rules = false
+
+# faults of the project's own checks
+[[fault]]
+name = "macro_in_notch"
+build = "python3 tests/cases/faults/macro_in_notch.py build/pnr/3_place.def"
+needs = ["build/pnr/3_place.def"]
+command = "python3 checks/floorplan_check.py build/pnr/3_place.def"
+says = "floorplan_check: FAIL notch"
+
+[[fault]]
+name = "clock_leaf_delay_cell"
+build = "python3 tests/cases/faults/clock_delay_cell.py leaf build/pnr/6_final.def"
+needs = ["build/pnr/6_final.def"]
+command = "make clock_insertion_slow"
+says = "clock_tree: slow FAIL skew"
+
+# a delay cell on one leaf stays within the skew limit at the fast corner, so this one stands at the root of a
+# gated branch
+[[fault]]
+name = "clock_branch_delay_cell"
+build = "python3 tests/cases/faults/clock_delay_cell.py branch build/pnr/6_final.def"
+needs = ["build/pnr/6_final.def"]
+command = "make clock_insertion_fast"
+says = "clock_tree: fast FAIL skew"
+
+[[fault]]
+name = "stale_case_file"
+patch = "tests/cases/faults/case_line.patch"
+command = "make cases_check"
+says = "tests/cases/hops_tone.hex differ"
+
+[[fault]]
+name = "lane_valid_gate_removed"
+patch = "tests/cases/faults/lane_valid_gate.patch"
+command = "make unit_corr"
+says = "fold order"
+
+# the grid is solved again at four times the search's power, about ten minutes each
+[[fault]]
+name = "search_load_ir"
+build = "python3 tests/cases/faults/heavier_load.py build/search_power/instances.tsv 4 && make grid_solve"
+needs = ["build/pnr/6_final.def", "build/search_power/instances.tsv", "build/search_power/ir/VDD.voltage.csv",
+         "build/search_power/ir/VSS.voltage.csv"]
+command = "make ir_grid"
+says = "ir_scaled: FAIL VDD"
+release = true
+
+[[fault]]
+name = "search_load_current_density"
+build = "python3 tests/cases/faults/heavier_load.py build/search_power/instances.tsv 4 && make grid_solve"
+needs = ["build/pnr/6_final.def", "build/search_power/instances.tsv", "build/search_power/ir/VDD.current.csv",
+         "build/search_power/ir/VSS.current.csv"]
+command = "make current_density_grid"
+says = "current_density: FAIL"
+release = true
