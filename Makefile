@@ -6,7 +6,7 @@ include checks/Makefile.power
 SIGNOFF_CONFIG := signoff/ssl_chip.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci model_test cases cases_check function early signoff unit_corr placed_equivalence runs_picture pad_list power_sources
+.PHONY: all ci model_test cases cases_check function early signoff unit_corr placed_equivalence runs_picture pad_list power_sources handoff release
 
 all: place
 
@@ -20,7 +20,7 @@ cases:
 cases_check:
 	rm -rf build/cases_check
 	python3 model/cases.py build/cases_check > /dev/null
-	diff -r -q build/cases_check tests/cases
+	diff -r -q -x faults build/cases_check tests/cases
 
 # sign-off checks that need only the sources
 function:
@@ -37,15 +37,25 @@ placed_equivalence: place
 # what every landing must pass
 ci: tools_check model_test cases_check unit_corr function place placed_equivalence early floorplan_check
 
-# the whole sign-off on the routed design, then the project's own checks of what it does not judge;
+# the project's own checks of what sign-off does not judge, then the whole sign-off on the routed design
+# the own checks come first because the sign-off's faults are planted in their built inputs
 # every step runs, and the target fails if any of them failed
+SIGNOFF_FLAGS ?=
+
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) floorplan_check FLOORPLAN_CHECK_DEF=$(PNR_DIR)/6_final.def || status=1; \
 	$(MAKE) scan_shift SCAN_SHIFT_NETLIST=$(PNR_DIR)/6_final.v || status=1; \
 	$(MAKE) xprop bist_jtag || status=1; \
 	$(MAKE) power_checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
+# the release run: the same at the release bars, then the hand-off package
+release:
+	status=0; \
+	$(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # unit bench of the correlation path at every accepted lane count, lane valid bits included
@@ -61,8 +71,9 @@ unit_corr:
 			-Mdir $(UNIT_CORR_DIR)/obj_$$lanes -o sim tb/unit/corr/tb_corr.sv tb/unit/corr/clock_gate_cell.sv $(UNIT_CORR_RTL) \
 			> $(UNIT_CORR_DIR)/build_$$lanes.log 2>&1 || { tail -n 20 $(UNIT_CORR_DIR)/build_$$lanes.log; exit 1; }; \
 		(cd $(UNIT_CORR_DIR) && ./obj_$$lanes/sim +verilator+seed+$$lanes > run_$$lanes.log 2>&1); \
-		tail -n 1 $(UNIT_CORR_DIR)/run_$$lanes.log; \
-		grep -q "^LANES $$lanes: [0-9]* passed, 0 failed" $(UNIT_CORR_DIR)/run_$$lanes.log || exit 1; \
+		grep "^LANES" $(UNIT_CORR_DIR)/run_$$lanes.log || tail -n 20 $(UNIT_CORR_DIR)/run_$$lanes.log; \
+		grep -q "^LANES $$lanes: [0-9]* passed, 0 failed" $(UNIT_CORR_DIR)/run_$$lanes.log \
+			|| { grep -m 2 "^ERROR" $(UNIT_CORR_DIR)/run_$$lanes.log; exit 1; }; \
 	done
 
 # the small layout picture kept in runs/
@@ -76,3 +87,8 @@ pad_list: $(PNR_DIR)/1_floorplan.def
 # where the supply pads feed the grid, for the sign-off's IR drop
 power_sources: $(PNR_DIR)/6_final.def
 	python3 flow/power_sources.py $(PNR_DIR)/6_final.def signoff/ssl_chip.sources.toml
+
+# the hand-off package: the views, then the reports of the same layout beside them, in that order because
+# views clears its folder
+handoff: views
+	$(MAKE) --no-print-directory handoff_reports

@@ -48,3 +48,45 @@ After power-up, with rst_n released and clk_in running, the chip clears its memo
 A hop ends every 5.33 ms, and its results are reported at most 600,000 cycles (4.9 ms) after the hop's end. The results of a hop stay readable until the next report. A peak lag l means that microphone j hears the talker (l - 128) / 8 samples of 48 kHz after microphone i.
 
 Memory BIST through JTAG stops the PDM clocks, the TDM output and the datapath for about 0.57 ms. Afterwards the chip starts again from cleared memories and sets STATUS.FRESH, so the host knows that the next results come from a fresh start.
+
+Hand-off views
+--------------
+
+The views of the routed die and the reports that go with them are written into one folder by ``make handoff``, all from one layout run.
+
+The layout (ssl_chip.gds) is the whole die for manufacture: pad ring, bond pads, seal ring and metal fill, with the kit's layouts of the cells, pads and SRAM macros merged in. The abstract (ssl_chip.lef) shows the die to the level above as one block, 3,127 um square. Its 42 signal pins are 70 um squares on Metal5 at the bond pads, and VDD, VSS, IOVDD and IOVSS each have six such squares on TopMetal2. Every metal layer is obstructed over the die, so nothing may be routed across it, and the abstract holds no detail of the core.
+
+The timing models (ssl_chip_slow.lib, ssl_chip_typ.lib, ssl_chip_fast.lib) are abstracts for timing at the chip's ports. Each one times the functional mode alone, at one corner and with that corner's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Cells and pads
+     - SRAM macros
+     - Parasitics
+   * - ssl_chip_slow.lib
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - ssl_chip_slow.spef
+   * - ssl_chip_typ.lib
+     - 1.2 V, 25 C
+     - 1.2 V, 25 C
+     - ssl_chip_typ.spef
+   * - ssl_chip_fast.lib
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - ssl_chip_fast.spef
+
+Scan shift and memory BIST are not modelled and must be timed from the netlist, the parasitics and their own constraints. The scan pins carry no arcs in the models, because functional mode holds scan_en and scan_in low. Path exceptions with a -to or -through point are left out of the models, and a Liberty arc is a single-cycle check. The models are therefore tighter than the constraints at pdm_data, tdm_fsync, tdm_sdata, spi_cs_n, spi_miso and irq, and the multicycle paths and maximum delays of those ports must be applied again at the level above from the functional constraints. Every figure through an SRAM macro, in the models and in sign-off, rests on the kit's Liberty views of the macros. The kit gives them at all three corners, although its fast view is at -55 C against -40 C for the cells and pads.
+
+The parasitics are extracted from the routed database by OpenROAD's extraction with the kit's pattern rules, which give nominal wires. The slow and fast files are the same extraction with every capacitance scaled by 1.12 and 0.88, and the resistance is left as it is. The metal fill is added only when the layout is streamed out, so it is not in them. Sign-off extracts its own parasitics, and its timing figures rest on those.
+
+The netlist (ssl_chip.v) is the routed one, with pads, scan chains and clock trees, less the core's filler and decap cells. The constraints of each mode (ssl_chip_func.sdc, ssl_chip_shift.sdc, ssl_chip_mbist.sdc) are written from the routed database with the board loads and input edges of the Board section. They name the netlist's instances, such as u_core.u_mbist.bist_active$_DFFE_PP0P_, so they apply to ssl_chip.v and not to the RTL.
+
+The reports are made again at every hand-off, and the target fails when any of their checks fails:
+
+- the pad list (ssl_chip_pads.rst) is generated from the floorplan settings and the floorplan's DEF, and must equal the pad document.
+- the memory BIST report (ssl_chip_bist_jtag.rpt, with one log a run) simulates the routed netlist driven through the JTAG pins alone, once with good macros and once with each of three injected faults (a read data bit of PL2 held at 0, two adjacent BIST data inputs of PH1 shorted, a BIST mask input of SH2 held at 1). Each faulty run must flag its own macro and no other. The gates are functional models made from the typical Liberty and the SRAMs take the kit's functional model, without delays, so the run shows the sequence, the grouping and the fault flags but not timing. BIST at speed is timed in the mbist mode of sign-off.
+- the IR drop report (ssl_chip_ir_drop.rpt) gives the worst static drop of VDD and VSS at 1.25 times the core power of a window inside the search, against 2% of 1.2 V per rail. The power is computed at the typical corner on the extracted layout, and the drop solved at that power is scaled by 1.25, which holds for a resistive grid. Dynamic drop is not analysed, and the pads' own IOVDD and IOVSS are left out.
+- the current density report (ssl_chip_current_density.rpt, with the five worst steps and vias of every layer and rail in ssl_chip_current_density.tsv) holds every core supply wire, via, macro pin and pad connection at the same load under 60% of the technology LEF's DC limit. The standard cells' own Metal1 pins are listed without a verdict. Signal wires are not checked for electromigration here.
