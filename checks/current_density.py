@@ -43,6 +43,15 @@ class Grid:
                         found[id(entry)] = (box, entry)
         return list(found.values())
 
+    def within(self, box):
+        found = {}
+        for i in range(int(box[0] // BUCKET), int(box[2] // BUCKET) + 1):
+            for j in range(int(box[1] // BUCKET), int(box[3] // BUCKET) + 1):
+                for other, entry in self.buckets.get((i, j), ()):
+                    if other[0] <= box[2] and other[2] >= box[0] and other[1] <= box[3] and other[3] >= box[1]:
+                        found[id(entry)] = entry
+        return list(found.values())
+
 
 def inside(box, point):
     return box[0] - TOLERANCE <= point[0] <= box[2] + TOLERANCE and box[1] - TOLERANCE <= point[1] <= box[3] + TOLERANCE
@@ -154,7 +163,7 @@ def main():
                 rects = [rect for layer in metals for rect in definition["rects"][layer]]
                 box = (x + min(rect[0] for rect in rects), y + min(rect[1] for rect in rects),
                        x + max(rect[2] for rect in rects), y + max(rect[3] for rect in rects))
-                entry = {"box": box, "centre": (x, y), "via": piece["via"], "cut": cut[0],
+                entry = {"box": box, "centre": (x, y), "via": piece["via"], "metals": metals, "cut": cut[0],
                          "cuts": len(definition["rects"][cut[0]]), "current": 0.0, "rows": 0, "shape": piece["shape"]}
                 via_list.append(entry)
                 via_grid[frozenset(metals)].add(box, entry)
@@ -311,33 +320,77 @@ def main():
         if not pads:
             failures.append(f"{net}: no wire reaches a supply pad")
         for instance, straps in sorted(pads.items()):
+            under = {}
+            for entry in straps:
+                box = entry["box"]
+                shapes, _ = pin_shapes(instance, entry["layer"])
+                under[id(entry)] = [rect for rect in shapes
+                                    if rect[0] <= box[2] and rect[2] >= box[0] and rect[1] <= box[3] and rect[3] >= box[1]]
+
+            # a wire that meets no pin on its own layer brings its current through a via to a wire that does, and the
+            # solver may have fed the grid at that wire's end, so its table can show the via and pin idle
+            def landing(entry):
+                for pair, grid in via_grid.items():
+                    if entry["layer"] not in pair:
+                        continue
+                    for via in grid.within(entry["box"]):
+                        if not inside(entry["box"], via["centre"]):
+                            continue
+                        other = next(layer for layer in via["metals"] if layer != entry["layer"])
+                        for target in straps:
+                            if target["layer"] == other and under[id(target)] and inside(target["box"], via["centre"]):
+                                return via, target
+                return None
+
+            landed = defaultdict(float)
+            through = {}
+            loose = []
+            for entry in straps:
+                if under[id(entry)]:
+                    continue
+                found = landing(entry)
+                if found is None:
+                    loose.append(entry)
+                    continue
+                via, target = found
+                landed[id(target)] += entry["current"]
+                through.setdefault(id(via), [via, 0.0])[1] += entry["current"]
+            for entry in loose:
+                box = entry["box"]
+                message = (f"{net} pad {instance}: its {entry['layer']} wire ({box[0]:.3f}, {box[1]:.3f}) to "
+                           f"({box[2]:.3f}, {box[3]:.3f}) meets its pin on no layer")
+                failures.append(message)
+                print(f"current_density: FAIL {message}")
+
             strap_share = 0.0
+            for via, current in through.values():
+                strap_share = max(strap_share, share_of(max(via["current"], current), via["cut"], via["cuts"]))
             pins = defaultdict(lambda: [0.0, 0.0])
             for entry in straps:
                 box = entry["box"]
                 along_x = box[2] - box[0] >= box[3] - box[1]
                 width = box[3] - box[1] if along_x else box[2] - box[0]
-                strap_share = max(strap_share, share_of(entry["current"], entry["layer"], width))
-                shapes, _ = pin_shapes(instance, entry["layer"])
-                under = [rect for rect in shapes
-                         if rect[0] <= box[2] and rect[2] >= box[0] and rect[1] <= box[3] and rect[3] >= box[1]]
-                if under:
+                current = max(entry["current"], landed[id(entry)])
+                strap_share = max(strap_share, share_of(current, entry["layer"], width))
+                if under[id(entry)]:
                     pin = pins[entry["layer"]]
-                    pin[0] += entry["current"]
-                    pin[1] = max([pin[1]] + [(rect[3] - rect[1]) if along_x else (rect[2] - rect[0]) for rect in under])
+                    pin[0] += current
+                    pin[1] = max([pin[1]] + [(rect[3] - rect[1]) if along_x else (rect[2] - rect[0])
+                                             for rect in under[id(entry)]])
             if sum(current for current, _ in pins.values()) <= 0:
                 failures.append(f"{net}: the {len(straps)} wires at {instance} bring no current to its pin")
                 print(f"current_density: FAIL {net} pad {instance}: its {len(straps)} wires bring no current to its pin")
                 continue
             # the pad's pin takes the current of all its wires on a layer, across its width along the pad's edge
             pin_shares = {layer: share_of(current, layer, width) for layer, (current, width) in pins.items()}
-            verdict = "PASS" if max(strap_share, *pin_shares.values()) < args.share else "FAIL"
+            verdict = "PASS" if not loose and max(strap_share, *pin_shares.values()) < args.share else "FAIL"
             if verdict == "FAIL":
                 failures.append(f"{net} pad {instance}")
             pin_text = ", ".join(f"{current * 1e3:.4g} mA across {width:.1f} um of {layer}, {100 * pin_shares[layer]:.2f}%"
                                  for layer, (current, width) in sorted(pins.items()))
-            print(f"current_density: {verdict} {net} pad {instance} ({components[instance]['master']}): {len(straps)} wires, "
-                  f"worst {100 * strap_share:.2f}%, pin {pin_text}")
+            vias_text = f" and {len(through)} vias" if through else ""
+            print(f"current_density: {verdict} {net} pad {instance} ({components[instance]['master']}): {len(straps)} wires"
+                  f"{vias_text}, worst {100 * strap_share:.2f}%, pin {pin_text}")
 
     for net, layer, share, text in table:
         print(f"current_density: worst {net} {layer} {100 * share:.2f}% {text}")
