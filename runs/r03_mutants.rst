@@ -102,3 +102,27 @@ Each of the three was tried with bench cases written for it, run on the check's 
      - the extra pulse either changes nothing, or writes FFT address 0 or one phase-store field during the init sequence; the next hop overwrites both before any read
 
 The reasons in the table above hold for all three, and they stay listed as survivors.
+
+Clock gate monitor
+------------------
+
+Survivors 15 and 28 change nothing that the ports show, and the main bench may not reach inside the design. A monitor bound to the kit's latch clock-gate cell now checks the four functional gates (FFT, CORDIC, correlation lanes, BIST controller). Each gate's enable must be low and its gated clock quiet outside its unit's windows, which come from the specification's hop schedule and BIST lengths with a tenth of each step as margin. Outside scan shift the test enable must be low, and the gated clock may pulse only while the enable is high. A hop run in SCAN_MODE with scan_en low checks the same. A run fails if any of the four gates is missing or if another clock gate appears.
+
+The monitor runs only in an extra bench of the sign-off configuration, on RTL, in the jtag run and in a one-hop tone run followed by the test-mode hop. There it counts for the coverage and mutants checks. It is not part of the main bench, the gate-level runs or a release's mutants check, which count the main bench alone.
+
+With the extra bench (``signoff run --only design,bench,coverage,mutants``, 14 minutes at 6 jobs on commit 76e1a58's tree), the check caught 30 of 30 over all modules (2 others proved equivalent) and 17 of 20 in control logic. Coverage was unchanged at 99.0% of lines and 97.4% of branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Failing run
+     - First failing line
+   * - 15, FFT clock gate enable stuck at 1
+     - extra bench, test=jtag
+     - FFT clock gate: GATE is 1 while the unit is idle in cycle 1
+   * - 28, scan_en input of the scan enable gate stuck at 1
+     - extra bench, test=jtag
+     - CORDIC clock gate: SCE is 1 with scan_en low or outside test mode in cycle 143076
+
+By hand, RTL copies with each gate's enable tied high, with scan_en tied high, with the lane gate held open after the search, and with the CORDIC gate's instance renamed each failed one or both extra runs. The unchanged RTL passed both. The main bench alone still catches 28 of 30 and 17 of 20.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design, with the figure of the stage it reached. Slack is at the slow corner (1.08 V, 125 C) in the func mode unless stated. A record of each run that decided something is beside this table, and the last column names the commit that landed it.
+Each row is one run of the flow on the full design, with the figure of the stage it reached. Slack is at the slow corner (1.08 V, 125 C) in the func mode unless stated. A record of each run that decided something is beside this table, and the last column names the commit that landed it, or the commit that the release run judged.
 
 .. list-table::
    :header-rows: 1
@@ -126,3 +126,13 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - 0.917
      - r10_third_signoff
      - e680261
+   * - release run, fresh clone, make release
+     - sign-off at the release bars, SIGNOFF PASS
+     - +0.556
+     - 0
+     - +0.104
+     - 0
+     - 0 router; 0 DRC
+     - 0.917
+     - r11_release
+     - judged 22c8a6b
