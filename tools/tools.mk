@@ -103,8 +103,14 @@ equivalence: $(EQ_NETLIST)
 	$(if $(filter 1,$(EQ_SCAN)),$(EQ_SCAN_EDIT) $(EQ_DIR)/in/ref.v > $(EQ_DIR)/ref_edit.v && mv $(EQ_DIR)/ref_edit.v $(EQ_DIR)/in/ref.v,true)
 	sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,]|]|" -e 's|@CONSTANTS@|$(EQ_CONSTANTS)|' \
 		-e 's|@WALL@|$(EQ_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck/ssl_chip.yaml > $(EQ_DIR)/job.yaml
-	cd $$(readlink -f $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
-		status=$$?; tail -n 3 eqcheck.log; exit $$status
+	@cd $$(readlink -f $(EQ_DIR)) || exit 5; $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+		status=$$?; tail -n 3 eqcheck.log; \
+		case $$status in \
+		0) echo "equivalence: PASS $(EQ_NETLIST) equals the RTL";; \
+		1) echo "equivalence: FAIL $(EQ_NETLIST) differs from the RTL";; \
+		2) echo "equivalence: FAIL no answer within $(EQ_WALL_S) s";; \
+		*) echo "equivalence: FAIL the checker refused the job or could not run (exit $$status)";; \
+		esac; exit $$status
 
 # the tools that the flow needs on the path
 tools_check:
