@@ -6,7 +6,7 @@ include checks/Makefile.power
 SIGNOFF_CONFIG := signoff/ssl_chip.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci model_test cases cases_check function early signoff unit_corr placed_equivalence runs_picture pad_list power_sources handoff release
+.PHONY: all ci model_test cases cases_check function early signoff unit_corr placed_equivalence final_equivalence runs_picture pad_list power_sources handoff release
 
 all: place
 
@@ -34,6 +34,15 @@ early: $(PNR_DIR)/3_place.def
 placed_equivalence: place
 	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/3_place.v EQ_SCAN=1
 
+# the final netlist, with the clock tree, hold repair, the ECO stage and scan, against the RTL, scan held off;
+# it takes the netlist as it stands, so that sign-off's faults can plant a changed gate in a copy
+FINAL_EQ_NETLIST ?= $(PNR_DIR)/6_final.v
+
+final_equivalence:
+	@test -f $(FINAL_EQ_NETLIST) || { echo "$(FINAL_EQ_NETLIST) is missing"; exit 1; }
+	$(MAKE) --no-print-directory equivalence -o $(FINAL_EQ_NETLIST) EQ_NETLIST=$(FINAL_EQ_NETLIST) EQ_SCAN=1 \
+		EQ_DIR=build/eqcheck_final
+
 # what every landing must pass
 ci: tools_check model_test cases_check unit_corr function place placed_equivalence early floorplan_check
 
@@ -47,6 +56,7 @@ signoff: gds
 	$(MAKE) floorplan_check FLOORPLAN_CHECK_DEF=$(PNR_DIR)/6_final.def || status=1; \
 	$(MAKE) scan_shift SCAN_SHIFT_NETLIST=$(PNR_DIR)/6_final.v || status=1; \
 	$(MAKE) xprop bist_jtag || status=1; \
+	$(MAKE) final_equivalence || status=1; \
 	$(MAKE) power_checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status

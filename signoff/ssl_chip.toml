@@ -196,6 +196,14 @@ needs = ["build/pnr/6_final.def"]
 command = "make clock_insertion_fast"
 says = "clock_tree: fast FAIL skew"
 
+# the equivalence proof of the final netlist must fail on one changed gate
+[[fault]]
+name = "final_netlist_gate"
+build = "python3 tests/cases/faults/netlist_gate.py build/pnr/6_final.v"
+needs = ["build/pnr/6_final.v", "build/synth/stages", "build/synth/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+command = "make final_equivalence"
+says = "equivalence: FAIL build/pnr/6_final.v differs from the RTL"
+
 [[fault]]
 name = "stale_case_file"
 patch = "tests/cases/faults/case_line.patch"
