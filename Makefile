@@ -96,7 +96,7 @@ pad_list: $(PNR_DIR)/1_floorplan.def
 
 # where the supply pads feed the grid, for the sign-off's IR drop
 power_sources: $(PNR_DIR)/6_final.def
-	python3 flow/power_sources.py $(PNR_DIR)/6_final.def signoff/ssl_chip.sources.toml
+	python3 flow/power_sources.py $(PNR_DIR)/6_final.def $(POWER_LEF_DIR)/sg13g2_io.lef signoff/ssl_chip.sources.toml
 
 # the hand-off package: the views, then the reports of the same layout beside them, in that order because
 # views clears its folder

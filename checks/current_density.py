@@ -125,6 +125,8 @@ def main():
 
     failures = []
     table = []
+    pad_table = []
+    pad_worst = {}
     for net in args.nets:
         statement = next((text for text in sections["SPECIALNETS"] if text.split()[1] == net), None)
         if statement is None:
@@ -362,16 +364,26 @@ def main():
                 failures.append(message)
                 print(f"current_density: FAIL {message}")
 
-            strap_share = 0.0
+            # every part of the connection: the wires that meet the pin, the stubs that a via lands on, the vias,
+            # and the pin itself
+            parts = []
             for via, current in through.values():
-                strap_share = max(strap_share, share_of(max(via["current"], current), via["cut"], via["cuts"]))
+                amperes = max(via["current"], current)
+                parts.append((share_of(amperes, via["cut"], via["cuts"]), via["cut"],
+                              f"{via['cut']} via {via['via']} at ({via['centre'][0]:.3f}, {via['centre'][1]:.3f}), "
+                              f"{amperes * 1e3:.4g} mA over {via['cuts']} cuts"))
+            stubs = {id(target) for entry in straps if not under[id(entry)] for found in [landing(entry)] if found
+                     for target in [found[1]]}
             pins = defaultdict(lambda: [0.0, 0.0])
             for entry in straps:
                 box = entry["box"]
                 along_x = box[2] - box[0] >= box[3] - box[1]
                 width = box[3] - box[1] if along_x else box[2] - box[0]
                 current = max(entry["current"], landed[id(entry)])
-                strap_share = max(strap_share, share_of(current, entry["layer"], width))
+                sort = "stub" if id(entry) in stubs else "wire to pin" if under[id(entry)] else "wire to via"
+                parts.append((share_of(current, entry["layer"], width), entry["layer"],
+                              f"{entry['layer']} {sort} ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}), "
+                              f"{current * 1e3:.4g} mA over {width:.3f} um"))
                 if under[id(entry)]:
                     pin = pins[entry["layer"]]
                     pin[0] += current
@@ -383,7 +395,10 @@ def main():
                 continue
             # the pad's pin takes the current of all its wires on a layer, across its width along the pad's edge
             pin_shares = {layer: share_of(current, layer, width) for layer, (current, width) in pins.items()}
-            verdict = "PASS" if not loose and max(strap_share, *pin_shares.values()) < args.share else "FAIL"
+            strap_share = max(share for share, _, _ in parts)
+            for layer, (current, width) in pins.items():
+                parts.append((pin_shares[layer], layer, f"{layer} pin, {current * 1e3:.4g} mA across {width:.1f} um"))
+            verdict = "PASS" if not loose and max(share for share, _, _ in parts) < args.share else "FAIL"
             if verdict == "FAIL":
                 failures.append(f"{net} pad {instance}")
             pin_text = ", ".join(f"{current * 1e3:.4g} mA across {width:.1f} um of {layer}, {100 * pin_shares[layer]:.2f}%"
@@ -391,14 +406,27 @@ def main():
             vias_text = f" and {len(through)} vias" if through else ""
             print(f"current_density: {verdict} {net} pad {instance} ({components[instance]['master']}): {len(straps)} wires"
                   f"{vias_text}, worst {100 * strap_share:.2f}%, pin {pin_text}")
+            parts.sort(key=lambda part: (levels[part[1]], part[2]))
+            for share, layer, text in parts:
+                pad_table.append((net, layer, share, f"pad {instance} {text}"))
+                if net not in pad_worst or share > pad_worst[net][0]:
+                    pad_worst[net] = (share, layer, f"pad {instance} {text}")
+        if net not in pad_worst:
+            failures.append(f"{net}: no pad connection was measured")
+            continue
+        share, layer, text = pad_worst[net]
+        print(f"current_density: worst pad connection {net}: {100 * share:.2f}% of the DC limit at {args.scale:g} x, "
+              f"{text}")
 
     for net, layer, share, text in table:
         print(f"current_density: worst {net} {layer} {100 * share:.2f}% {text}")
     if args.table:
         with open(args.table, "w") as stream:
             stream.write("net\tlayer\tshare_pct\titem\n")
-            for net, layer, share, text in table:
+            for net, layer, share, text in table + pad_table:
                 stream.write(f"{net}\t{layer}\t{100 * share:.3f}\t{text}\n")
+            for net, (share, layer, text) in sorted(pad_worst.items()):
+                stream.write(f"{net}\t{layer}\t{100 * share:.3f}\tworst pad connection: {text}\n")
     for failure in failures:
         print(f"current_density: FAIL {failure}")
     return 1 if failures else 0
