@@ -168,9 +168,10 @@ gds = "$layout/6_final.gds"
 registers = ["u_core.u_samples.*", "u_core.sh*"]
 reason = "synthesis joins the sample store's four SRAM request registers, which hold equal values from reset on, and the flags that follow them; the equivalence checker proves the placed netlist equal to the RTL with registers free"
 
-# the kit's main rules and density; the extra rules are left out as at a release of this size
+# the kit's main rules, density and extra rules on every whole run; a release run of this size leaves the extra
+# rules out, so each release has a drc run of its own beside it
 [decks]
-extra_rules = false
+extra_rules = true
 
 # faults of the project's own checks
 [[fault]]
