@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, which gave R1 to R12. A second reading of the plan and the requirements gave R13 to R15. Each finding below was shown with a failing case, and the plan was changed where a fix is listed. The last column names the test or run that covers the finding; where that test or run does not exist yet, it says so.
+The plan was reviewed before design work against the requirements alone, which gave R1 to R12. A second reading of the plan and the requirements gave R13 to R15. Each finding below was shown with a failing case, and the plan was changed where a fix is listed. The last column names the test or run that covers the finding. Each test, check and run named there exists, and the run records in runs/ give their results.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,7 @@ The plan was reviewed before design work against the requirements alone, which g
      - PH0 and PH1 upright and stacked need 1,609 um of height below the notch, where 1,573 um are available, and two upright plane macros do not fit on the east edge.
      - serious
      - PH0 and PH1 stand end to end under the notch facing south, and the four plane macros form a 2 x 2 back-to-back block below the lane channel, placed and checked by script.
-     - the macro placement script's overlap and channel check, seen to fail on a bad placement; placed run with its layout picture
+     - the macro placement script's overlap and channel check, which stopped the floorplan stage on a placement with PL2 moved onto PL0 ("pl0 overlaps pl2", release 1.0.1 record); the floorplan check on the routed layout (make floorplan_check), which the sign-off's faults check sees fail on a macro moved into the notch; the layout picture in runs/
    * - R7
      - At-speed BIST of all 13 macros at once draws about 108 mW, six times the SRAM power that the grid is sized for.
      - serious
@@ -61,7 +61,7 @@ The plan was reviewed before design work against the requirements alone, which g
      - With jtag_trst_n undriven and TCK idle, scan mode or the BIST start could power up set, leaving the SPI port dead or BIST running at boot.
      - minor
      - jtag_trst_n is held low by a board pull-down when no tester is attached. The interface and integration documents say so.
-     - bench run test=reset_jtag; gate-level simulation from all ones, which fails on the final netlist because scan_en is not gated in functional operation (open)
+     - bench run test=reset_jtag on the RTL, and in the sign-off's gate-level runs of the synthesized and the final netlist, each from three random power-up states and from all ones; the release 1.0 run passed all 20 of those runs. The final netlist's failure from all ones came from scan_en, which is now gated with test mode (R14).
    * - R11
      - Hold at the macro inputs needs up to 1.05 ns at the slow corner on up to 1,600 functional pins.
      - minor
@@ -81,7 +81,7 @@ The plan was reviewed before design work against the requirements alone, which g
      - scan_en has no pull-down and no gating, so it drives the scan flip-flops' enable and the clock gates' test enable directly. With no tester attached, test mode is 0, but an open scan_en that drifts or couples high for one clk_in edge shifts every chain and corrupts state, configuration and results with nothing to reset them. Functional simulation and timing hold scan_en at 0 and do not show it.
      - serious
      - scan_en passes one instantiated AND gate with the TAP's test mode flop (scan_enable_gate), and its output alone drives the clock gates' test enable and, after the scan swap, every scan flip-flop's enable. The pad list and the integration notes ask for a board pull-down on scan_en.
-     - bench run test=reset_jtag, which toggles scan_en and scan_in with the TAP in reset, on the RTL and in the sign-off's gate-level runs of the final netlist; the placement check, which traces the gate's inputs to the scan_en pad and the test mode flop and its output to every scan enable pin; the clock gate monitor of the extra bench, whose test-mode hop with scan_en low requires every gate's test enable to stay low
+     - bench run test=reset_jtag, which toggles scan_en and scan_in with the TAP in reset, on the RTL and in the sign-off's gate-level runs of the final netlist; the placement stage's own check, which traces the gate's inputs to the scan_en pad and the test mode flop and its output to every scan enable pin; the clock gate monitor of the extra bench, whose test-mode hop with scan_en low requires every gate's test enable to stay low
    * - R15
      - The supply checks took their load from the whole workload run with no window. The search fills most but not all of each hop, and during it the phase macros are read every cycle, so the averaged load understates the grid's real peak. A grid that just meets its limits on the average exceeds them in every search.
      - serious
