@@ -224,7 +224,7 @@ The peak core power is 60 to 100 mW at 1.2 V. The grid is sized for 1.25 times t
 
 The core draws 104 mA over 5.02 mm2, 21 mA/mm2 on average. A core strap collects a strip 80 um wide and 2,404 um long, 4.0 mA, plus up to 1.2 mA from each SRAM that it crosses, and is fed from both ends and from every strap that crosses it, so 10 mA bounds it. An SRAM takes up to 9.4 mA (9 mW of a phase macro read every cycle, times 1.25), spread over five or more VDD straps and nine TopMetal1 crossings each. A rail via stack feeds 80 um of rail on rows 3.78 um tall, 0.007 mA. The ring and the notch pairs are the only elements that current density sizes; everywhere else the widths come from static IR drop, which the sign-off run measures against 2% per rail.
 
-The project's static drop and current-density checks take their load from the search, the busiest step of a hop, since the whole workload run averages it with the quieter steps (the whole run's core power was 52 mW in sign-off, the search's about 64 mW, with the phase macros read every cycle). The routed netlist runs the bench's workload, and its activity is recorded only over 10,240 cycles (four TDM frames) starting 266,240 cycles after the second hop's end. That hop's search keeps the lane clock enabled from 46,177 to 504,936 cycles after the hop's end, so the window lies inside it, with decimation and TDM running. The run reads the lane clock gate's enable in every cycle of the window and fails if it falls. The window's power is computed at the typical corner on the extracted layout, and each core instance's power is applied to VDD and VSS, which are fed at the supply pads' connection points. The pads draw from their own supplies and are left out. Because the static solve is linear in the load, the drops and currents are multiplied by 1.25 and held to 2% of 1.2 V and to 60% of the technology view's DC limit (make ir_search and make current_density_search).
+The project's static drop and current-density checks take their load from the search, the busiest step of a hop, since the whole workload run averages it with the quieter steps (the whole run's core power was 52 mW in sign-off, the search's about 65 mW, with the phase macros read every cycle). The routed netlist runs the bench's workload, and its activity is recorded only over 10,240 cycles (four TDM frames) starting 266,240 cycles after the second hop's end. That hop's search keeps the lane clock enabled from 46,177 to 504,936 cycles after the hop's end, so the window lies inside it, with decimation and TDM running. The run reads the lane clock gate's enable in every cycle of the window and fails if it falls. The window's power is computed at the typical corner on the extracted layout, and each core instance's power is applied to VDD and VSS, which are fed at the supply pads' connection points. The pads draw from their own supplies and are left out. The feed points, which the sign-off's ir check reads too, are generated from the routed DEF and the pads' LEF (make power_sources): for each of the 12 core supply pads, every end of its connection wires that lies on one of the pad's own supply pin shapes of the same layer. A VDD pad is fed on its TopMetal2 pin; a VSS pad on its TopMetal1 pin, so that on the west and east edges the TopVia2 via and the TopMetal1 stub between the TopMetal2 wire and the pin are inside the solve. The current density table lists each pad connection's wires, stubs, vias and pin. Because the static solve is linear in the load, the drops and currents are multiplied by 1.25 and held to 2% of 1.2 V and to 60% of the technology view's DC limit (make ir_search and make current_density_search).
 
 Checks
 ------
