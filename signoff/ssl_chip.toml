@@ -201,7 +201,8 @@ says = "clock_tree: fast FAIL skew"
 [[fault]]
 name = "final_netlist_gate"
 build = "python3 tests/cases/faults/netlist_gate.py build/pnr/6_final.v"
-needs = ["build/pnr/6_final.v", "build/synth/stages", "build/synth/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+# the synthesis stages guide the proof, which takes a minute with them and did not end in 20 without them
+needs = ["build/pnr/6_final.v", "build/synth/stages/*", "build/synth/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 command = "make final_equivalence"
 says = "equivalence: FAIL build/pnr/6_final.v differs from the RTL"
 
