@@ -136,3 +136,13 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - 0.917
      - r11_release
      - judged 22c8a6b
+   * - release 1.0.1 run, fresh clone beside the locked limits, make release; drc with the extra rules on the same GDS
+     - sign-off at the release bars, SIGNOFF PASS
+     - +0.556
+     - 0
+     - +0.104
+     - 0
+     - 0 router; 0 DRC, extra rules included
+     - 0.917
+     - r12_release_1_0_1
+     - judged f0280e9
