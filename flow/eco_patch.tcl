@@ -9,9 +9,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 source [file join $eco_dir patch.tcl]
+source [file join [file dirname [info script]] eco_room.tcl]
 
 # start state, for the locks and the count of what changed
-set fill_pattern {^(DECAP_|FILLER_)}
 set start_cells {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
@@ -357,82 +357,15 @@ foreach entry $removed_cells {
 }
 puts "eco: [llength $added_cells] cells added, [llength $removed_cells] removed with $removed_nets nets"
 
-# room for the new cells
-# around each new cell's place, the nearest fill and decap cells make room of twice its width, and every start
-# cell is locked so that only the new cells move; each of those fill cells that no new cell covers then goes back
-# in its place
-set needed 0
-set freed 0
-set cleared {}
-foreach name $added_cells {
-  set inst [find_inst $name]
-  set width [[$inst getMaster] getWidth]
-  incr needed $width
-  lassign [center $inst] x y
-  set fillers {}
-  foreach filler [$block getInsts] {
-    if {[regexp $fill_pattern [$filler getName]]} {
-      lassign [center $filler] fx fy
-      lappend fillers [list [expr {abs($fx - $x) + 4 * abs($fy - $y)}] $filler]
-    }
-  }
-  set room 0
-  foreach entry [lsort -integer -index 0 $fillers] {
-    if {$room >= 2 * $width} {
-      break
-    }
-    set filler [lindex $entry 1]
-    incr room [[$filler getMaster] getWidth]
-    lappend cleared [list [$filler getName] [$filler getMaster] [$filler getLocation] [$filler getOrient] [$filler getPlacementStatus]]
-    odb::dbInst_destroy $filler
-  }
-  incr freed $room
-}
+# room for the new cells, with every start cell locked so that only the new cells move
+set new_insts [lmap name $added_cells {find_inst $name}]
+set needed [tcl::mathop::+ {*}[lmap inst $new_insts {[$inst getMaster] getWidth}]]
+set cleared [clear_fill $new_insts]
+set freed [tcl::mathop::+ {*}[lmap entry $cleared {[lindex $entry 1] getWidth}]]
 puts [format "eco: %d fill and decap cells cleared for %.2f um of new cells, %.2f um freed" [llength $cleared] \
   [expr {double($needed) / $units}] [expr {double($freed) / $units}]]
-
-proc lock_start_cells {} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  return $locked
-}
-proc unlock_cells {locked} {
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-set locked [lock_start_cells]
-detailed_placement
-unlock_cells $locked
-
-set removed_fillers {}
-foreach entry $cleared {
-  lassign $entry name master location orient status
-  lassign $location x y
-  set x_end [expr {$x + [$master getWidth]}]
-  set covered 0
-  foreach added $added_cells {
-    set box [[find_inst $added] getBBox]
-    if {[$box yMin] == $y && [$box xMin] < $x_end && [$box xMax] > $x} {
-      set covered 1
-      break
-    }
-  }
-  if {$covered} {
-    lappend removed_fillers [list $name [$master getName]]
-    continue
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus $status
-}
+legalize $new_insts
+set removed_fillers [restore_fill $cleared $new_insts]
 puts "eco: [llength $removed_fillers] of them lie under new cells, and the others are back in place"
 
 foreach name $added_cells {

@@ -7,6 +7,7 @@ read_db [file join $eco_dir 7_1_patch.odb]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] eco_room.tcl]
 
 # the frozen layout's routing settings
 set_routing_layers -signal $signal_layers -clock Metal4-Metal5
@@ -62,7 +63,34 @@ detailed_route -output_drc [file join $eco_dir 7_2_route.drc.rpt] -bottom_routin
 puts [format "eco_route: detailed route done after %d s" [expr {[clock seconds] - $stage_start}]]
 
 # rerouted nets can break the antenna rules again
+# the diodes go beside the pins that need them, in room made by fill cells, with every other cell locked, and
+# the nets are routed again
 set antennas [check_antennas -report_file [file join $eco_dir 7_2_route.antenna.rpt]]
+set diode_master sg13g2_antennanp
+for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+  set before [lsort [lmap inst [$block getInsts] {$inst getName}]]
+  repair_antennas $diode_master -ratio_margin 30
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $diode_master && [lsearch -exact -sorted $before [$inst getName]] < 0} {
+      lappend diodes $inst
+    }
+  }
+  set cleared [clear_fill $diodes]
+  legalize $diodes
+  set removed [restore_fill $cleared $diodes]
+  foreach inst $diodes {
+    puts "eco_route: diode [$inst getName] added at [$inst getLocation], round $round"
+  }
+  foreach entry $removed {
+    puts "eco_route: fill [lindex $entry 0] ([lindex $entry 1]) removed under a diode"
+  }
+  filler_placement -prefix ECO1_FILL_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc [file join $eco_dir 7_2_route.drc.rpt] -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+  set antennas [check_antennas -report_file [file join $eco_dir 7_2_route.antenna.rpt]]
+  puts "eco_route: antenna repair round $round added [llength $diodes] diodes, $antennas nets left over the rules"
+}
 lassign [count_violations [file join $eco_dir 7_2_route.drc.rpt]] violations supply_violations
 puts [format "eco_route: %d violations left by the router, %d of them between supply wires alone; %d nets over the antenna rules" \
   $violations $supply_violations $antennas]
