@@ -153,7 +153,29 @@ SPI accesses go on during memory BIST and the init sequence; they are refused on
 Interrupt
 ---------
 
-irq is STATUS.HOP_DONE and CTRL.IRQ_EN. HOP_DONE is set once for every hop that is processed, at the moment its results are complete (see Hop timing). The host clears it by writing 1 to it. If the hardware sets HOP_DONE in the same cycle as a host write of 1 clears it, the set wins, so no hop is lost.
+irq is CTRL.IRQ_EN and the report flag that CTRL.IRQ_VOICE selects: STATUS.HOP_DONE when IRQ_VOICE is 0, STATUS.VOICE_DONE when it is 1. HOP_DONE is set once for every hop that is processed, at the moment its results are complete (see Hop timing), whatever IRQ_VOICE is. VOICE_DONE is set in the same cycle when the hop's detector fired, VAD_FORCE included. A host that needs only talker positions can therefore be interrupted for voiced hops alone. Both flags are sticky, and the host clears each by writing 1 to it, so irq falls only after a host write or rst_n.
+
+irq is a flip-flop loaded from the next values of the flags and of CTRL, so it changes at the same clk_in edge as they do. It rises at the edge that sets the selected flag, and it follows a host clear or a write of IRQ_EN or IRQ_VOICE at the edge that takes the write.
+
+IRQ_VOICE (CTRL bit 7) and VOICE_DONE (STATUS bit 4) are new in release 1.1. Release 1.0 reads zero at both bits and ignores writes there. A host written for release 1.0 that writes 0 to CTRL bit 7 keeps irq on HOP_DONE, and a VOICE_DONE that it never clears has no effect.
+
+Where requests meet, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - the hardware sets HOP_DONE or VOICE_DONE in the cycle in which a host write of 1 clears it
+     - the set wins, so no hop is lost, and irq stays high or rises as for a report alone
+   * - a CTRL write changes IRQ_VOICE, IRQ_EN or both while either flag is set or clear
+     - irq takes the new selection at the edge that takes the write, the same edge at which a change of IRQ_EN alone acts, and falls or rises only if the selected value changes
+   * - RUN is cleared with a hop in flight
+     - the hop is finished and reported: HOP_DONE is set, and VOICE_DONE only if its detector fired
+   * - rst_n falls in the middle of SPI transfers and hops
+     - IRQ_VOICE, VOICE_DONE and irq are cleared with every other register, and irq is low from the falling edge of rst_n
+   * - memory BIST drops the hop in flight
+     - neither flag is set for that hop, and flags set earlier keep their values
 
 Registers
 ---------
@@ -177,12 +199,12 @@ Unlisted addresses read as zero and ignore writes. Writes to read-only registers
      - CTRL
      - RW
      - 0x0020
-     - bit 0 RUN, bit 1 VAD_FORCE, bit 2 TDM_EN, bit 3 IRQ_EN, bits 6 to 4 SMOOTH; other bits read as zero
+     - bit 0 RUN, bit 1 VAD_FORCE, bit 2 TDM_EN, bit 3 IRQ_EN, bits 6 to 4 SMOOTH, bit 7 IRQ_VOICE (release 1.1); other bits read as zero
    * - 0x02
      - STATUS
      - R, W1C
      - 0x0000
-     - bit 0 HOP_DONE (W1C), bit 1 VAD (read only, last decision), bit 2 FRESH (W1C), bit 3 BUSY (read only); other bits zero
+     - bit 0 HOP_DONE (W1C), bit 1 VAD (read only, last decision), bit 2 FRESH (W1C), bit 3 BUSY (read only), bit 4 VOICE_DONE (W1C, release 1.1); other bits zero
    * - 0x03
      - HOP_COUNT
      - R
@@ -253,15 +275,17 @@ CTRL fields:
    * - TDM_EN
      - TDM output on
    * - IRQ_EN
-     - irq follows HOP_DONE
+     - irq follows the flag that IRQ_VOICE selects
    * - SMOOTH
      - smoothing shift s of the correlation plane fold, 0 to 7 (reset 2)
+   * - IRQ_VOICE
+     - release 1.1. 0: irq follows HOP_DONE, as in release 1.0. 1: irq follows VOICE_DONE (reset 0)
 
 VAD_FORCE, SMOOTH and the two thresholds are sampled once per hop, at the detector decision. RUN is sampled at each hop's end.
 
-STATUS fields: HOP_DONE is set when a processed hop is reported. VAD is the last processed hop's decision. FRESH is set when the init sequence ends after a memory BIST, to tell the host that the next results come from a fresh start; it is not set by rst_n. BUSY is 1 from a processed hop's end until it is reported.
+STATUS fields: HOP_DONE is set when a processed hop is reported. VAD is the last processed hop's decision. VOICE_DONE (release 1.1) is set in the cycle in which HOP_DONE is set, for a processed hop whose detector fired (VAD_FORCE included), and stays set until the host clears it. FRESH is set when the init sequence ends after a memory BIST, to tell the host that the next results come from a fresh start; it is not set by rst_n. BUSY is 1 from a processed hop's end until it is reported.
 
-A hop's results (PEAK_LAG, PEAK_HEIGHT, VAD_ENERGY, VAD_SPREAD, STATUS.VAD, HOP_LATENCY) are all updated in the same cycle, the cycle in which HOP_DONE is set. When the detector does not fire, the plane is left unchanged, PEAK_LAG and PEAK_HEIGHT keep their previous values, and the other results are updated.
+A hop's results (PEAK_LAG, PEAK_HEIGHT, VAD_ENERGY, VAD_SPREAD, STATUS.VAD, HOP_LATENCY) are all updated in the same cycle, the cycle in which HOP_DONE is set (and VOICE_DONE, for a hop whose detector fired). When the detector does not fire, the plane is left unchanged, PEAK_LAG and PEAK_HEIGHT keep their previous values, and the other results are updated.
 
 PLANE_DATA reads the plane as last folded. A read that meets a fold of the same word returns the value either before or after that fold; the order is free. During the init sequence and memory BIST it reads zero. The pair index selects the pair in the order (0,1), (0,2), ..., (0,7), (1,2), ..., (6,7). Lag index l stands for a delay of (l - 128) / 8 samples of microphone j relative to microphone i.
 
@@ -309,4 +333,4 @@ Memory BIST
 
 An Update-DR of MBIST_CTRL loads its RUN and select bits. RUN is carried to clk_in as a synchronized level. A rising edge of that level starts the test at clk_in speed on the selected macros, one group at a time in the order {SH0, SH1}, {SH2, SH3}, {PH0, PH1}, {PL0, PL1}, {PL2, PL3}, {FFT0, FFT1}, {FIRH}; a group with no selected macro is skipped. Each group runs March C- with every bit of a word alike, then a masked-write pass, then March C- with the odd bits inverted, as the specification's Test section gives. The FAIL bit of a macro is set when any read returns a wrong bit and is cleared when BIST starts. DONE is set when the last group ends and cleared when BIST starts. RUN falling to 0 before DONE ends BIST early. rst_n low during BIST also ends it, and BIST does not start again after the reset even if RUN is still 1. FAIL and DONE are held until the next start. To run BIST again, load RUN = 0 and then RUN = 1.
 
-Starting BIST stops the datapath. The hop in flight, if any, is dropped with no interrupt. The PDM clocks and the TDM output stop low. When BIST ends (DONE, or RUN falling), the init sequence runs again, capture restarts at a new capture cycle 0 with every decimator and hop counter cleared, HOP_COUNT restarts from 0, and STATUS.FRESH is set when the init sequence ends. The registers other than HOP_COUNT and STATUS.FRESH keep their values.
+Starting BIST stops the datapath. The hop in flight, if any, is dropped with no interrupt, and neither HOP_DONE nor VOICE_DONE is set for it. The PDM clocks and the TDM output stop low. When BIST ends (DONE, or RUN falling), the init sequence runs again, capture restarts at a new capture cycle 0 with every decimator and hop counter cleared, HOP_COUNT restarts from 0, and STATUS.FRESH is set when the init sequence ends. The registers other than HOP_COUNT and STATUS.FRESH keep their values.

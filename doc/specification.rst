@@ -309,6 +309,19 @@ Cycles count from the hop's end. The figures are for LANES = 4, as measured in t
 
 The deadline is 600,000 cycles. A search takes 28 x ceil(256 / LANES) x 256 cycles plus its pipeline's fill, so at six lanes a hop would end near 354,000 (measured 354,260) and at eight near 276,000. The hop period is 655,360 cycles, so a hop is always reported before the next one ends.
 
+Interrupt
+---------
+
+The register block keeps two report flags, HOP_DONE and VOICE_DONE (STATUS bits 0 and 4), and drives irq from a flip-flop. Let report be true in the cycle in which a processed hop is reported, fired the hop's detector decision (VAD_FORCE included), clear the word of a host write to STATUS in that cycle (zero without one), and N(v) the value that v takes at the next clk_in edge. Then
+
+    N(HOP_DONE) = report or (HOP_DONE and not clear[0])
+    N(VOICE_DONE) = (report and fired) or (VOICE_DONE and not clear[4])
+    N(irq) = N(IRQ_EN) and (N(IRQ_VOICE) ? N(VOICE_DONE) : N(HOP_DONE))
+
+with IRQ_EN and IRQ_VOICE the CTRL bits 3 and 7. A set wins over a host clear in the same cycle, and a CTRL write acts on irq at the same edge as a report or a clear. rst_n clears both flags, IRQ_VOICE and irq. The interface document gives the outcome wherever requests meet.
+
+IRQ_VOICE and VOICE_DONE are new in release 1.1. Release 1.0 has neither, reads zero at both bits and ignores writes there. The two bits are loaded into the read data register beside the read multiplexer, which still returns zero at them, so that the functional ECO leaves the multiplexer's cones of about 68 inputs alone (design review E2).
+
 Memories
 --------
 
@@ -455,5 +468,7 @@ Changes after the freeze, each with its reason:
      - design review R13
    * - the sample store's staged-row write with two fixed offsets in place of one variable offset, same behaviour
      - the sign-off's mutation check read the variable offset as microphone 0 alone and failed the bench case loud on the unmutated RTL
+   * - release 1.1: IRQ_VOICE and VOICE_DONE in the register block (see Interrupt), as a functional ECO on the routed release 1.0.1 database
+     - the head unit wakes its processor on every interrupt, and a host that needs only talker positions wants one only for hops in which the detector fired
 
-The outline stays at the frozen size. The synthesized cell area grew from 704,242 um2 to 710,721 um2, and the routed layout fills 52.0% of the L.
+The release 1.1 change is kept as a patch that the ECO applies to a copy of the sources, and the frozen sources still rebuild release 1.0.1. The outline stays at the frozen size. The synthesized cell area grew from 704,242 um2 to 710,721 um2, and the routed layout fills 52.0% of the L.
