@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, which gave R1 to R12. A second reading of the plan and the requirements gave R13 to R15. Each finding below was shown with a failing case, and the plan was changed where a fix is listed. The last column names the test or run that covers the finding. Each test, check and run named there exists, and the run records in runs/ give their results.
+The plan was reviewed before design work against the requirements alone, which gave R1 to R12. A second reading of the plan and the requirements gave R13 to R15. The plan's release 1.1, the voice-qualified interrupt as a functional ECO on the routed release 1.0.1 database, was reviewed once more, which gave E1 to E6. The function held in every case worked, and the faults lay in the ECO method and its budgets. Each finding below was shown with a failing case, and the plan was changed where a fix is listed. The last column names the test or run that covers the finding. Each test, check and run named there exists, and the run records in runs/ give their results. For E1 to E6 the layout checks are those of the ECO's own layout and netlist.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,33 @@ The plan was reviewed before design work against the requirements alone, which g
      - serious
      - The project's static drop and current-density checks take the activity of a window wholly inside the second hop's search, with decimation and TDM running, and apply the 1.25 factor to that power. The sign-off command's own drop check stays on the whole run at 1 x.
      - make ir_search and make current_density_search on the routed netlist and layout, whose run fails unless the lane clock stays enabled over the whole window and every signal pin, the macros' read data included, takes its activity from the window
+   * - E1
+     - 8,001 scan flip-flops make three chains of 1,334 and three of 1,333. Both new flip-flops placed beside their register-block neighbours on one 1,333 chain make it 1,335, and so does either on a 1,334 chain. The chains would then run from 1,333 to 1,335 flip-flops, which the floorplan check fails.
+     - serious
+     - Each new flip-flop goes on a different 1,333-flop chain, beside its nearest flip-flop there, so the chains end at five of 1,334 and one of 1,333.
+     - the floorplan check on the ECO layout (make eco_floorplan_check), which counts every clk_in flip-flop on a chain and fails on chains more than one flop apart; scan shift simulation of the ECO netlist through all six chains with the new chain table (make eco_scan_shift)
+   * - E2
+     - The read data bits 4 and 7 are each a multiplexer of about 68 inputs. Copying their resynthesized cones adds and removes at least 34 cells and reroutes all their nets, so goals set from an estimate of 15 to 30 gates fail.
+     - serious
+     - The old multiplexer, which reads zero at those bits, is kept, and each new bit is loaded at the read data register's D pin, gated by a read of its address. The estimate is recounted from the patched netlist before the goals are set.
+     - the ECO configuration's [frozen] figures (cells added, removed and moved, nets rerouted) against its own goals; the final equivalence of the ECO netlist with the patched RTL
+   * - E3
+     - On a routed database the router moves neighbouring wires and clock trunks too. The south strip holds the clock root and the clk_in trunk, so nets_rerouted exceeds the touched nets and the trunk may change.
+     - serious
+     - nets_rerouted is bounded from a trial route. The trunk is kept as it is, and if the router moves it, the untouched nets are held as special wires and the changed nets' routing is spliced in.
+     - the trial route figures in the ECO document and run record; make eco_compare, which fails when the clock trunk or a supply net changed its wires or an endpoint off the ECO's paths moved by more than 50 ps; the clock trunk, insertion delay and skew checks on the ECO layout (make eco_clock_trunk, eco_clock_insertion_slow and eco_clock_insertion_fast)
+   * - E4
+     - The register block has no clock gate, so a clock-gate leaf of the CTRL register does not exist. A flip-flop on a gated leaf would lose a CTRL write while that unit is idle.
+     - minor
+     - Both new flip-flops join ungated clk_in leaves. The tree builder filled four of the five leaves that clock the CTRL register to the fanout limit of 8, so VOICE_DONE takes the fifth and IRQ_VOICE the nearest ungated clk_in leaf at the same depth of the tree.
+     - bench run test=irq_voice, which writes IRQ_VOICE and reads it back after every write between two searches, with STATUS.BUSY clear and the clock-gated units idle, on the RTL and in the sign-off's gate-level runs of the netlists; the ECO configuration's [frozen] clock tree check, which names the two new sinks
+   * - E5
+     - The layout's ECO stage releases the placement locks after the first detailed placement, so a second detailed placement after antenna repair moves start cells.
+     - minor
+     - Every start cell stays locked around every detailed placement, antenna repair included.
+     - the ECO configuration's [frozen] check of placement, with cells_moved = 0; the patch stage, which stops if a start cell moved
+   * - E6
+     - Synthesis gives plain flip-flops and the scan swap is a layout step, so the two new flip-flops would have no scan pins, and the chain check, which counts only scan flip-flops, would still pass.
+     - minor
+     - The ECO swaps both to scan flip-flops with their scan enable on the scan enable gate's net, and the ECO's checks count every clk_in flip-flop.
+     - the floorplan check on the ECO layout, which counts every clk_in flip-flop whether or not it has scan pins; scan shift simulation of the ECO netlist (make scan_shift)
