@@ -11,6 +11,11 @@ SETTINGS = ROOT / "flow" / "settings.tcl"
 LIMITS = ROOT / "signoff" / "ssl_chip.limits.toml"
 SUPPLY_PAD_CELLS = ("sg13g2_IOPadVdd", "sg13g2_IOPadVss", "sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss")
 
+# every flop that clk_in reaches belongs on a chain, the SPI flops through their clock mux among them. The TAP
+# takes the chip in and out of test mode, so its flops on jtag_tck alone stay off the chains.
+SHIFT_CLOCK = "clk_in"
+UNSCANNED_CLOCKS = {"jtag_tck"}
+
 # orientation of a placed cell: (x, y) of the master, size (w, h) -> position in the placed box
 TRANSFORMS = {
     "N": lambda x, y, w, h: (x, y),
@@ -409,15 +414,17 @@ def check_chains(report, components, macros, section, pad_names):
         return
 
     # connectivity
-    loads, outputs = {}, {}
+    loads, outputs, drivers, nets_of = {}, {}, {}, {}
     for words in statements(section):
         net = words[1]
         for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words).split(" + ")[0]):
             inst = inst.replace("\\", "")
             if inst not in components:
                 continue
+            nets_of.setdefault(inst, {})[pin] = net
             if macros[components[inst]["master"]]["pins"][pin][1] == "OUTPUT":
                 outputs.setdefault(inst, []).append(net)
+                drivers[net] = inst
             else:
                 loads.setdefault(net, []).append((inst, pin))
 
@@ -473,10 +480,71 @@ def check_chains(report, components, macros, section, pad_names):
     if len(chains) != 6:
         faults.append(f"{len(chains)} scan inputs, six planned")
     if scan_flops - chained:
-        faults.append(f"{len(scan_flops - chained)} scan flops on no chain")
+        faults.append(f"{len(scan_flops - chained)} scan flops on no chain, first {min(scan_flops - chained)}")
     if lengths and max(lengths) - min(lengths) > 1:
         faults.append(f"chains of {min(lengths)} to {max(lengths)} flops")
-    report.item("scan chains", not faults, f"{len(chains)} chains of {', '.join(map(str, lengths))} flops" if not faults
+
+    # every flop by its clock, whether or not it has scan pins
+    port_of = {inst: port for port, inst in pad_names.items()}
+    roots_of = {}
+
+    def clock_roots(net, depth=0):
+        """Ports that reach a net through pads, buffers, inverters, delay cells, clock gates and clock muxes."""
+        if net in roots_of:
+            return roots_of[net]
+        inst = drivers.get(net)
+        if inst is None:
+            return {"no driver"}
+        if depth > 64:
+            return {"a loop"}
+        master = components[inst]["master"]
+        pins = macros[master]["pins"]
+        inputs = [name for name, (use, direction, _) in pins.items() if use == "SIGNAL" and direction == "INPUT"]
+        if macros[master]["class"].startswith("PAD"):
+            roots_of[net] = {port_of.get(inst, f"pad {inst}")}
+            return roots_of[net]
+        if "GCLK" in pins:
+            followed = ["CLK"]
+        elif master.startswith("sg13g2_mux2_"):
+            followed = ["A0", "A1"]
+        elif len(inputs) == 1 and len(outputs.get(inst, [])) == 1:
+            followed = inputs
+        else:
+            return {f"{master} {inst}"}
+        roots = set()
+        for pin in followed:
+            roots |= clock_roots(nets_of[inst].get(pin), depth + 1)
+        roots_of[net] = roots
+        return roots
+
+    flops = [name for name, component in components.items()
+             if macros[component["master"]]["class"].startswith("CORE") and "CLK" in macros[component["master"]]["pins"]
+             and "GCLK" not in macros[component["master"]]["pins"]]
+    shifted, kept, plain, kept_on_chains, untraced = [], [], [], [], []
+    for name in flops:
+        net = nets_of.get(name, {}).get("CLK")
+        roots = clock_roots(net) if net else {"no driver"}
+        if SHIFT_CLOCK in roots:
+            shifted.append(name)
+            if name not in scan_flops:
+                plain.append(name)
+        elif roots and roots <= UNSCANNED_CLOCKS:
+            kept.append(name)
+            if name in chained:
+                kept_on_chains.append(name)
+        else:
+            untraced.append(f"{name} from {', '.join(sorted(roots))}")
+    if plain:
+        faults.append(f"{len(plain)} flops clocked by {SHIFT_CLOCK} without scan pins, so on no chain, first {min(plain)}")
+    if kept_on_chains:
+        faults.append(f"{len(kept_on_chains)} flops on chains but not clocked by {SHIFT_CLOCK}, first {min(kept_on_chains)}")
+    if untraced:
+        faults.append(f"{len(untraced)} flops take their clock neither from {SHIFT_CLOCK} nor from a clock kept off the "
+                      f"chains, first {min(untraced)}")
+    unscanned = " and ".join(sorted(UNSCANNED_CLOCKS))
+    report.item("scan chains", not faults,
+                f"{len(chains)} chains of {', '.join(map(str, lengths))} flops, which hold every one of the {len(shifted)} "
+                f"flops clocked by {SHIFT_CLOCK}, and {len(kept)} flops on {unscanned} alone kept off" if not faults
                 else f"{len(faults)} faults, first: {'; '.join(faults[:3])}")
 
 
