@@ -67,3 +67,11 @@ needs = ["build/eco1/pnr/6_final.v", "build/eco1/synth/stages/*", "build/eco1/sy
          "build/eco1/synth/ssl_chip.v"]
 command = "make eco_final_equivalence"
 says = "equivalence: FAIL build/eco1/pnr/6_final.v differs from the RTL"
+
+# a plain flop on a clk_in leaf, off the chains, must break the floorplan check's chain count
+[[fault]]
+name = "eco_unchained_flop"
+build = "python3 tests/cases/faults/unchained_flop.py plain build/eco1/pnr/6_final.def"
+needs = ["build/eco1/pnr/6_final.def"]
+command = "make eco_floorplan_check"
+says = "floorplan_check: FAIL scan chains"
