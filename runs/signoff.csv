@@ -14,3 +14,18 @@ ssl_chip,setup_slack_ns,0.555592
 ssl_chip,synth_cells,41969
 ssl_chip,timed_endpoints,80948
 ssl_chip,wire_length_um,3.51671e+06
+ssl_chip_eco1,bench_hop_latency_cycles,504792
+ssl_chip_eco1,cell_area_um2,917085
+ssl_chip_eco1,core_area_um2,5.71786e+06
+ssl_chip_eco1,die_area_um2,9.77813e+06
+ssl_chip_eco1,excepted_endpoints,17361
+ssl_chip_eco1,exceptions,33
+ssl_chip_eco1,hold_slack_ns,0.103634
+ssl_chip_eco1,max_delays_ns,171.276
+ssl_chip_eco1,multicycles,51
+ssl_chip_eco1,period_ns,8.138
+ssl_chip_eco1,power_mw,119.104
+ssl_chip_eco1,setup_slack_ns,0.555715
+ssl_chip_eco1,synth_cells,41900
+ssl_chip_eco1,timed_endpoints,80966
+ssl_chip_eco1,wire_length_um,3.51877e+06
