@@ -45,6 +45,8 @@ After power-up, with rst_n released and clk_in running, the chip clears its memo
 3. Write CTRL with RUN, IRQ_EN, TDM_EN and the SMOOTH shift.
 4. On every interrupt, read STATUS, then PEAK_LAG and PEAK_HEIGHT of the pairs needed in one burst, and write 1 to STATUS.HOP_DONE.
 
+From release 1.1 a host that needs only talker positions can set CTRL.IRQ_VOICE as well in step 3. irq then follows STATUS.VOICE_DONE, which is set only for hops in which the voice detector fired, and the host writes 1 to both HOP_DONE and VOICE_DONE in step 4. HOP_DONE still marks every processed hop for a host that polls. Release 1.0 parts read zero at both bits, so software can tell the two apart by reading CTRL back.
+
 A hop ends every 5.33 ms, and its results are reported at most 600,000 cycles (4.9 ms) after the hop's end. The results of a hop stay readable until the next report. A peak lag l means that microphone j hears the talker (l - 128) / 8 samples of 48 kHz after microphone i.
 
 Memory BIST through JTAG stops the PDM clocks, the TDM output and the datapath for about 0.57 ms. Afterwards the chip starts again from cleared memories and sets STATUS.FRESH, so the host knows that the next results come from a fresh start.
