@@ -6,7 +6,7 @@ Release 1.1 adds the voice-qualified interrupt (CTRL.IRQ_VOICE and STATUS.VOICE_
 Sources
 -------
 
-eco/ holds the change as patches against the frozen sources, and nothing that the frozen design reads. ``make eco_sources`` copies rtl, tb, model, tests and design.json into build/eco1/src, applies eco/*.patch in name order, and rewrites the copy's design.json so that it names the patched files. A patch that applies only with an offset or fuzz stops the target.
+eco/ holds the change as patches against the frozen sources, and nothing that the frozen design reads. ``make eco_sources`` copies rtl, tb, model, tests and design.json into build/eco1/src, applies the patches in eco/ in name order, and rewrites the copy's design.json so that it names the patched files. A patch that applies only with an offset or fuzz stops the target.
 
 .. list-table::
    :header-rows: 1

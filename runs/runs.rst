@@ -146,3 +146,63 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - 0.917
      - r12_release_1_0_1
      - judged f0280e9
+   * - ECO trial, new cells beside the target registers, both new flops on the IRQ_EN flop's clock leaf
+     - ECO finish, failed on a clock leaf's fanout
+     - +0.546
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0 router
+     - 0.917
+     - r13_release_1_1
+     - trial, not kept
+   * - ECO trial, second flop on the nearest ungated leaf of any depth
+     - ECO finish
+     - +0.546
+     - 0
+     - -0.247 (slow); -0.133 (fast)
+     - 0
+     - 0 router
+     - 0.917
+     - r13_release_1_1
+     - trial, not kept
+   * - ECO trial, leaves at the CTRL leaves' depth, new cells beside the target registers
+     - ECO finish; 159 endpoints moved over 50 ps
+     - +0.546
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0 router
+     - 0.917
+     - r13_release_1_1
+     - trial, not kept
+   * - ECO with each new cell placed by its nets; whole ECO sign-off with --record, drc left to its own run
+     - sign-off, 30 checks passed
+     - +0.556
+     - 0
+     - +0.104
+     - 0
+     - 0 router
+     - 0.917
+     - r13_release_1_1
+     - 53ae424
+   * - drc with the extra rules on the ECO's GDS
+     - drc, 863 rules
+     - 
+     - 
+     - 
+     - 
+     - 0 DRC, extra rules included
+     - 
+     - r13_release_1_1
+     - judged the ECO layout of 69b5a91 (same DEF)
+   * - release 1.1 run, fresh clone beside the locked limits, make release: frozen layout and ECO, both configurations side by side
+     - sign-off at the release bars, SIGNOFF PASS for ssl_chip and ssl_chip_eco1
+     - +0.556
+     - 0
+     - +0.104
+     - 0
+     - 0 router; 0 DRC
+     - 0.917
+     - r13_release_1_1
+     - judged 69b5a91
