@@ -1,7 +1,25 @@
-Release 1.1 ECO
-===============
+Functional ECO
+==============
 
-Release 1.1 adds the voice-qualified interrupt (CTRL.IRQ_VOICE and STATUS.VOICE_DONE, specified in the interface document, section Interrupt) as a functional ECO on the routed and signed-off database of release 1.0.1. The frozen design's RTL, constraints and layout scripts are those of release 1.0.1 and rebuild its database byte for byte. The ECO reads that database and writes a new one, so every cell, wire and clock buffer of release 1.0.1 that the change does not need is kept, with the sign-off it earned.
+Release 1.1 added the voice-qualified interrupt (CTRL.IRQ_VOICE and STATUS.VOICE_DONE, specified in the interface document, section Interrupt) as a functional ECO on the routed and signed-off database of release 1.0.1. Commit 69b5a91 built it. From release 2.0 the change is part of the sources and the layout is built anew, so no make rule runs an ECO, and the release 1.1 patches, configuration and frozen-build comparison have left the head.
+
+The scripts stay for a functional ECO on a later routed database. They read the start database from ECO_FROZEN_DIR and write each stage into PNR_DIR:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Step
+   * - flow/eco_cones.py
+     - the changed register cones, found by simulating the routed and the resynthesized netlists
+   * - flow/eco_patch.tcl, flow/eco_room.tcl
+     - the patch placed by its nets with every start cell locked, scan swap and stitch
+   * - flow/eco_route.tcl
+     - the touched nets routed again, antenna repair with every start cell locked
+   * - flow/eco_timing.tcl, checks/eco_timing.py, checks/eco_wires.py
+     - endpoint slacks and wires of both layouts compared
+
+The rest of this document records how release 1.1 used them. The make targets, folders and configuration that it names are those of commit 69b5a91.
 
 Sources
 -------

@@ -28,6 +28,8 @@ class Case:
     signals: Callable
     description: str
     first: int = 0
+    energy_th: int = ssl_model.VAD_ENERGY_TH
+    stimulus: str = ""
 
 
 CASES = [
@@ -39,6 +41,8 @@ CASES = [
          "independent noise, -50 dBFS, at every microphone"),
     Case("loud", 81920, 4, False, 2, lambda frames: pdm.tone_signals(frames, frequency=93.75),
          "93.75 Hz tone at four times full scale, clipped, talker delays", first=3),
+    Case("voice", 65536, 3, (False, True, True), 2, lambda frames: pdm.talker_signals(frames, seed=1),
+         "the workload's talker", energy_th=0xFFFF, stimulus="workload"),
 ]
 
 
@@ -49,12 +53,28 @@ def case_by_name(name):
     raise KeyError(name)
 
 
+def forced(case, hop):
+    if isinstance(case.force, tuple):
+        return case.force[hop - case.first]
+    return case.force
+
+
 def build(case):
     # the bench keeps feeding frames until the last hop is reported
     assert case.frames >= FRAMES_PER_HOP * case.hops + 15000, "%s is too short" % case.name
     frames = pdm.modulate(case.signals(case.frames))
     c = ssl_model.cic(frames)
-    if case.first == 0:
+    if isinstance(case.force, tuple):
+        # VAD_FORCE is written before each hop's decision
+        assert len(case.force) == case.hops - case.first, "%s needs VAD_FORCE for every hop" % case.name
+        x = ssl_model.decimate(frames)
+        assert ssl_model.hops_available(len(x)) >= case.hops, "%s is too short" % case.name
+        chip = ssl_model.Chip(case.smooth, energy_th=case.energy_th)
+        results = []
+        for hop in range(case.first, case.hops):
+            chip.force = forced(case, hop)
+            results.append(chip.process(x, hop))
+    elif case.first == 0:
         x, results, chip = ssl_model.run(frames, case.hops, smooth=case.smooth, force=case.force)
     else:
         # hops before the first end with RUN clear, so the plane is still zero when processing starts
@@ -92,10 +112,11 @@ def write_lines(path, lines):
 
 def write_case(built):
     name = built["case"].name
-    write_lines(os.path.join(CASES_DIR, "pdm_%s.hex" % name),
-                ["%02x" % int(frame) for frame in built["frames"]])
-    write_lines(os.path.join(CASES_DIR, "samples_%s.hex" % name),
-                ["%04x" % (int(value) & 0xFFFF) for value in built["x"].reshape(-1)])
+    if not built["case"].stimulus:
+        write_lines(os.path.join(CASES_DIR, "pdm_%s.hex" % name),
+                    ["%02x" % int(frame) for frame in built["frames"]])
+        write_lines(os.path.join(CASES_DIR, "samples_%s.hex" % name),
+                    ["%04x" % (int(value) & 0xFFFF) for value in built["x"].reshape(-1)])
     hop_lines = []
     for result in built["results"]:
         hop_lines += ["%04x" % value for value in hop_record(result)]
@@ -129,13 +150,18 @@ def readme(built_cases):
     for built in built_cases:
         case = built["case"]
         processed = "%d to %d" % (case.first, case.hops - 1) if case.hops - case.first > 1 else str(case.first)
+        if isinstance(case.force, tuple):
+            force = ", ".join(str(int(value)) for value in case.force)
+        else:
+            force = str(int(case.force))
         rows.append([case.name, case.description, str(case.frames), str(len(built["x"])),
-                     processed, str(int(case.force)), str(case.smooth)])
+                     processed, force, str(case.smooth)])
     lines += table(["Case", "Signal", "Frames", "Samples", "Hops processed", "VAD_FORCE", "SMOOTH"], rows)
     lines += [
         "",
         "RUN is set from capture cycle 0 except in the loud case, the thresholds keep their reset values "
-        "(VAD_ENERGY_TH = 0x2000, VAD_SPREAD_TH = 0x1000) and every case starts from reset. Each PDM file "
+        "(VAD_ENERGY_TH = 0x2000, VAD_SPREAD_TH = 0x1000) except in the voice case, and every case starts "
+        "from reset. Each PDM file "
         "runs at least 15,000 frames past the end of its last processed hop, so that the hop is reported "
         "within the deadline while frames are still fed. The tone case processes three hops because the centre of the window, "
         "where the Hann weight is largest, first sees a sample after capture start in hop 2.",
@@ -146,6 +172,11 @@ def readme(built_cases):
         "the largest bins grow past 2^22 in the polar conversion. RUN is clear until hop 2 has ended and is "
         "set before hop 3 ends, so hops 0 to 2 are only counted. The detector does not fire at the reset "
         "thresholds, so the hop is reported right after the detector decision.",
+        "",
+        "The voice case has only a hops file and replays the workload's PDM and sample files. VAD_ENERGY_TH "
+        "is 0xFFFF, above any energy, and VAD_FORCE is written before each hop's decision, clear for hop 0 and "
+        "set for hops 1 and 2, so a silent hop comes before two voiced ones. Hop 0 leaves the plane at zero, "
+        "so hops 1 and 2 differ from the workload's.",
         "",
         "The restart case has no files of its own. After a memory BIST the init sequence clears the "
         "sample history, the FIR history and the plane, and capture restarts at a new capture cycle 0 "
@@ -176,7 +207,7 @@ def readme(built_cases):
     ]
     pairs = len(ssl_model.PAIRS)
     lines += table(["Word", "Content"], [
-        ["0", "detector fired, 0 or 1 (STATUS.VAD)"],
+        ["0", "detector fired, 0 or 1 (STATUS.VAD and STATUS.VOICE_DONE)"],
         ["1", "VAD_ENERGY"],
         ["2", "VAD_SPREAD"],
         ["3 + p", "PEAK_LAG[p], p = 0 to %d" % (pairs - 1)],
@@ -212,6 +243,10 @@ def main():
     os.makedirs(CASES_DIR, exist_ok=True)
     built_cases = [build(case) for case in CASES]
     for built in built_cases:
+        if built["case"].stimulus:
+            source = built_cases[CASES.index(case_by_name(built["case"].stimulus))]
+            assert np.array_equal(built["frames"], source["frames"]), \
+                "%s does not replay %s" % (built["case"].name, source["case"].name)
         write_case(built)
     write_lines(os.path.join(CASES_DIR, "README.rst"), readme(built_cases))
 

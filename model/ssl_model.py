@@ -372,10 +372,50 @@ def run(frames, hops, smooth=2, force=False, energy_th=VAD_ENERGY_TH, spread_th=
 
 # registers and TDM
 
+HOP_DONE = 0x0001
+VAD = 0x0002
+FRESH = 0x0004
+BUSY = 0x0008
+VOICE_DONE = 0x0010
+
+IRQ_EN = 0x0008
+IRQ_VOICE = 0x0080
+CTRL_RESET = 0x0020
+CTRL_BITS = 0x00FF
+
+
+class Interrupt:
+    # report flags and irq, one step a clk_in cycle; cleared holds the STATUS bits written with 1 in the step
+    # irq is loaded from the flags and CTRL that the step leaves, so a report, a clear or a CTRL write shows on it
+    # in the same step
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.control = CTRL_RESET
+        self.hop_done = False
+        self.voice_done = False
+        self.irq = False
+
+    def step(self, report=False, fire=False, cleared=0, ctrl_write=None):
+        if ctrl_write is not None:
+            self.control = ctrl_write & CTRL_BITS
+
+        # a set wins over a host clear in the same step
+        self.hop_done = report or (self.hop_done and not cleared & HOP_DONE)
+        self.voice_done = (report and fire) or (self.voice_done and not cleared & VOICE_DONE)
+        source = self.voice_done if self.control & IRQ_VOICE else self.hop_done
+        self.irq = bool(self.control & IRQ_EN) and source
+        return self.irq
+
+    def status(self):
+        return (HOP_DONE if self.hop_done else 0) | (VOICE_DONE if self.voice_done else 0)
+
+
 def register_view(result):
-    # STATUS as read right after the report, HOP_DONE set and not yet cleared
+    # STATUS as read right after the report, HOP_DONE and VOICE_DONE set and not yet cleared
     view = {
-        0x02: 0x0003 if result["fire"] else 0x0001,
+        0x02: HOP_DONE | VAD | VOICE_DONE if result["fire"] else HOP_DONE,
         0x08: result["energy"],
         0x09: result["spread"],
     }

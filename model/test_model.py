@@ -303,6 +303,19 @@ def test_workload_peaks():
     assert result["fire"], "workload not fired"
 
 
+def test_voice_sequence():
+    voice = built_case("voice")
+    workload = built_case("workload")
+    assert np.array_equal(voice["frames"], workload["frames"]), "voice does not replay the workload"
+    silent, first, second = voice["results"]
+    assert not silent["fire"] and first["fire"] and second["fire"], "voice hops must be silent, voiced, voiced"
+    assert np.all(silent["plane"] == 0) and np.all(silent["peak_height"] == 0), "the silent hop changed the plane"
+    assert silent["energy"] == workload["results"][0]["energy"], "silent hop figures"
+    plane = ssl_model.fold(np.zeros_like(first["plane"]), first["correlation"], 2)
+    assert np.array_equal(first["plane"], plane), "first voiced hop not folded into a zero plane"
+    assert not np.array_equal(first["plane"], workload["results"][1]["plane"]), "voice equals the workload"
+
+
 def test_silence_quiet():
     for result in built_case("silence")["results"]:
         assert not result["fire"], "silence fired at hop %d" % result["hop"]
@@ -326,11 +339,64 @@ def test_tdm_and_registers():
         "slot words"
     result = built_case("workload")["results"][1]
     view = ssl_model.register_view(result)
-    assert view[0x02] == 0x0003 and view[0x08] == result["energy"], "register view"
+    assert view[0x02] == 0x0013 and view[0x08] == result["energy"], "register view"
+    silent = built_case("silence")["results"][0]
+    assert ssl_model.register_view(silent)[0x02] == 0x0001, "register view of a silent hop"
+
+
+# interrupt
+
+def test_interrupt_source():
+    for control in (0x0020, 0x0028, 0x00A0, 0x00A8):
+        for fire in (False, True):
+            flags = ssl_model.Interrupt()
+            assert not flags.step(ctrl_write=control), "irq before any report"
+            irq = flags.step(report=True, fire=fire)
+            expected = bool(control & ssl_model.IRQ_EN) and (fire or not control & ssl_model.IRQ_VOICE)
+            assert irq == expected, "irq %d for CTRL 0x%04x, fire %d" % (irq, control, fire)
+            assert flags.status() == (0x0011 if fire else 0x0001), "STATUS 0x%04x after a report" % flags.status()
+
+            # sticky until the host clears the flag that irq follows
+            assert flags.step() == expected, "irq fell without a host write"
+            source = ssl_model.VOICE_DONE if control & ssl_model.IRQ_VOICE else ssl_model.HOP_DONE
+            assert not flags.step(cleared=source), "irq high after its flag was cleared"
+
+
+def test_interrupt_races():
+    # a set wins over a host clear of 1 in the same step, for either flag
+    for cleared in (0x0001, 0x0010, 0x0011, 0xFFFF):
+        flags = ssl_model.Interrupt()
+        flags.step(ctrl_write=0x00A8)
+        flags.step(report=True, fire=True)
+        assert flags.step(report=True, fire=True, cleared=cleared), "clear won over a set"
+        assert flags.status() == 0x0011, "STATUS 0x%04x after a set met a clear" % flags.status()
+
+    # a silent hop's report does not hold VOICE_DONE against a clear
+    flags = ssl_model.Interrupt()
+    flags.step(ctrl_write=0x00A8)
+    flags.step(report=True, fire=True)
+    assert not flags.step(report=True, fire=False, cleared=0x0010), "VOICE_DONE set by a silent hop"
+    assert flags.status() == 0x0001, "STATUS 0x%04x" % flags.status()
+
+    # a CTRL write acts on irq in the step that takes it, IRQ_VOICE as IRQ_EN
+    flags = ssl_model.Interrupt()
+    flags.step(ctrl_write=0x0028)
+    flags.step(report=True, fire=False)
+    assert flags.irq, "irq low with HOP_DONE and IRQ_EN"
+    assert not flags.step(ctrl_write=0x00A8), "IRQ_VOICE set, VOICE_DONE clear, irq high"
+    assert flags.step(ctrl_write=0x0028), "IRQ_VOICE cleared, irq low"
+    assert not flags.step(ctrl_write=0x0020), "IRQ_EN cleared, irq high"
+    assert flags.step(ctrl_write=0x0128) and flags.control == 0x0028, "CTRL bits above 7"
+
+    # rst_n clears both flags and CTRL
+    flags.step(ctrl_write=0x00A8)
+    flags.step(report=True, fire=True)
+    flags.reset()
+    assert flags.status() == 0 and flags.control == 0x0020 and not flags.irq, "state after reset"
 
 
 def test_hop_records():
-    for name in ("workload", "tone", "silence"):
+    for name in ("workload", "tone", "silence", "voice"):
         path = os.path.join(cases.CASES_DIR, "hops_%s.hex" % name)
         with open(path) as handle:
             words = [int(line, 16) for line in handle.read().split()]

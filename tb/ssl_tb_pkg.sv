@@ -47,11 +47,13 @@ package ssl_tb_pkg;
   localparam logic [15:0] TDM_EN = 16'h0004;
   localparam logic [15:0] IRQ_EN = 16'h0008;
   localparam logic [15:0] SMOOTH_RESET = 16'h0020;
+  localparam logic [15:0] IRQ_VOICE = 16'h0080;
 
   localparam logic [15:0] HOP_DONE = 16'h0001;
   localparam logic [15:0] VAD = 16'h0002;
   localparam logic [15:0] FRESH = 16'h0004;
   localparam logic [15:0] BUSY = 16'h0008;
+  localparam logic [15:0] VOICE_DONE = 16'h0010;
 
   function automatic string register_name(int address);
     case (address)
@@ -90,8 +92,8 @@ package ssl_tb_pkg;
   // value a register holds after a host write, from its old value
   function automatic logic [15:0] written_value(int address, logic [15:0] old_value, logic [15:0] data);
     case (address)
-      CTRL: return data & 16'h007F;
-      STATUS: return old_value & ~(data & (HOP_DONE | FRESH));
+      CTRL: return data & 16'h00FF;
+      STATUS: return old_value & ~(data & (HOP_DONE | FRESH | VOICE_DONE));
       VAD_ENERGY_TH: return data;
       VAD_SPREAD_TH: return data;
       PLANE_INDEX: return data;
