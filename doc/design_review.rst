@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, which gave R1 to R12. A second reading of the plan and the requirements gave R13 to R15. The plan's release 1.1, the voice-qualified interrupt as a functional ECO on the routed release 1.0.1 database, was reviewed once more, which gave E1 to E6. The function held in every case worked, and the faults lay in the ECO method and its budgets. Each finding below was shown with a failing case, and the plan was changed where a fix is listed. The last column names the test or run that covers the finding. Each test, check and run named there exists, and the run records in runs/ give their results. For E1 to E6 the layout checks are those of the ECO's own layout and netlist.
+The plan was reviewed before design work against the requirements alone, which gave R1 to R12. A second reading of the plan and the requirements gave R13 to R15. The plan's release 1.1, the voice-qualified interrupt as a functional ECO on the routed release 1.0.1 database, was reviewed once more, which gave E1 to E6. The function held in every case worked, and the faults lay in the ECO method and its budgets. The plan's release 2.0, the power recovery on a new layout, was reviewed once, which gave P1 to P6. The interrupt and hop-latency logic is untouched by every change it plans, and the faults lay in the phase-row reuse, in the power estimate and in what the locked bench can see. Each finding below was shown with a failing case, and the plan was changed where a fix is listed. The last column names the test or run that covers the finding. Each test, check and run named there exists, and the run records in runs/ give their results. For E1 to E6 the layout checks are those of the ECO's own layout and netlist.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,33 @@ The plan was reviewed before design work against the requirements alone, which g
      - minor
      - The ECO swaps both to scan flip-flops with their scan enable on the scan enable gate's net, and the ECO's checks count every clk_in flip-flop.
      - the floorplan check on the ECO layout, which counts every clk_in flip-flop whether or not it has scan pins; scan shift simulation of the ECO netlist (make scan_shift)
+   * - P1
+     - With phase-row reuse at LANES = 4 and K = 2, both slots would finish at bin 256 in cycles t and t + 1. The fold takes one group in 2 LANES + 8 cycles, so at t + 1 it would reload while lag 0's read is in flight: lags 0 to 3 are never folded, lags 4 to 7 land on 5 to 8, and the peak search never restarts at lag 0. The locked bench's plane-edge and peak checks fail on the first voiced hop.
+     - serious
+     - Slot j starts 256 / K bins into the bin cycle, takes its bins in wrapped order, and has its lag phase preset for its start bin and corrected at the wrap, so that one group completes about every 256 cycles (between 256 - K and 256 + K).
+     - the locked bench runs test=workload, tone and loud against the model's plane and peaks; the unit bench of the lanes at every K and LANES (make unit_corr), which asserts each group's completion cycle and order
+   * - P2
+     - With pairs in the slots, pair 1's lag 0 would restart the running best in the middle of pair 0, and with the lag range split across slots, lag 130 would arrive before lag 5 and win an equal value against the lowest-lag rule. A K that does not divide the 64 groups of a pair would leave idle slots and 14,336 more cycles.
+     - serious
+     - Slot j takes groups qK + j in search order across pair boundaries, so completions stay pair-major and ascending for any K, and the peak search is unchanged.
+     - the locked bench's peak checks against the model; the unit bench's case with equal maxima on two lags of one pair; the hop latency of the workload run
+   * - P3
+     - A power estimate taken at 70% search overstates the reuse. The measured run covers two hops, the time before the first and about 56,000 cycles of host reads, so the search is 49% of it: reuse saves 4.1 mW at K = 2, 6.2 mW at K = 4 and at most 8.3 mW, against the 10.44 mW needed. Macro enables are worth under 0.6 mW, since they already follow accesses.
+     - serious
+     - Every change is estimated on the measured run from the breakdown of the release 1.1 layout's power before the RTL changes, K is set from the area bar, and clock gates and clock-tree recovery give the rest. Macro enables are left as they are.
+     - the breakdown record (runs/r14_power_breakdown.rst) with its estimate per change; the sign-off power goal on core power
+   * - P4
+     - A gate on a bank that keeps its own load enable, stuck open, pulses every cycle while the bank holds, so nothing changes at the ports. The release's mutants check counts the locked bench alone (28 of 30 and 17 of 20), and three such survivors fail the 85% bar.
+     - serious
+     - Each gate replaces its bank's load enable, with no hold multiplexer behind it. Banks equal to their source whenever the host reads them (the latched peaks) are not gated. New gates join the clock gate monitor with an idle rule where the bench gives one.
+     - the release's mutants check on the locked bench; the mutants drawn in the new gates' enables, listed with their verdicts in the release record
+   * - P5
+     - The CIC integrators load when capture stops or a new frame begins. Gated on the frame term alone, they would keep their values through memory BIST, capture would restart from non-zero state, and the first CIC outputs and TDM frames would be wrong.
+     - minor
+     - A gate's enable is the bank's whole load condition, synchronous clears (capture stopped, init busy) included.
+     - the locked bench run test=bist_mid_search and its restart hop, with TDM compared with the model
+   * - P6
+     - With reuse the search draws 4 to 9 mW of SRAM power, while each memory BIST group draws about 18 mW, so the rule that sized the grid breaks, and the own IR drop and current density checks look only inside the search.
+     - minor
+     - The grid keeps release 1.1's sizing, and the IR drop and current density checks add a window inside the worst memory BIST group at 1.25 x its power, beside the search window.
+     - make ir_bist and make current_density_bist beside make ir_search and current_density_search; the sign-off's ir check
