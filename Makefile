@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/ssl_chip.toml
 SIGNOFF_CORES ?= 8
 
 .PHONY: all ci model_test cases cases_check function early signoff unit_corr placed_equivalence final_equivalence runs_picture pad_list power_sources handoff release
-.PHONY: own_checks
+.PHONY: own_checks power_breakdown
 
 all: place
 
@@ -85,6 +85,16 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
+
+# the sign-off power table summed by unit and by kind: macros, clock tree, gated and ungated flip-flops,
+# combinational logic, and the bin row from the phase macros through the pair select to the lanes
+POWER_RUN_DIR ?= build/signoff/ssl_chip
+POWER_NETLIST ?= $(PNR_DIR)/6_final.v
+
+power_breakdown:
+	@test -f $(POWER_RUN_DIR)/power/instances.tsv || { echo "$(POWER_RUN_DIR)/power/instances.tsv is missing"; exit 1; }
+	cd checks && python3 power_breakdown.py --instances $(CURDIR)/$(POWER_RUN_DIR)/power/instances.tsv \
+		--netlist $(CURDIR)/$(POWER_NETLIST) --table $(CURDIR)/$(POWER_RUN_DIR)/power/breakdown.tsv
 
 # unit bench of the correlation path at every accepted lane count, lane valid bits included
 UNIT_CORR_DIR := build/unit_corr_bench

@@ -1,6 +1,21 @@
 include = ["signoff/ssl_chip.limits.toml", "signoff/ssl_chip.sources.toml", "signoff/ssl_chip.common.toml"]
 design = "design.json"
 
+# release 2.0's own targets: a fifth off the core's power on the workload run, at no cost in pad power, and the
+# routed logic cells within 5% of release 1.1's, so that the layout stays within a point of 52% over the L
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"
+max = 41.5
+
+[[goal]]
+figure = "pad_power_mw"
+max = 67.16
+
+[[goal]]
+figure = "cell_area_um2"
+max = 963000
+
 # the clock gate monitor binds to the kit's gate cells, which the main bench may not reach into, so it runs
 # here on RTL alone: memory BIST with a short scan mode entry, and a hop followed by one in test mode
 [[extra_bench]]
