@@ -206,3 +206,23 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - 0.917
      - r13_release_1_1
      - judged 69b5a91
+   * - merged sources, first layout (release 1.1 function, new layout), make gds and sign-off power
+     - GDS; power 119.71 mW, core 52.55 mW
+     - +0.235
+     - 0
+     - +0.063 (fast)
+     - 0
+     - 0 router
+     - 0.932 (design area less macros)
+     - r14_power_breakdown
+     - 
+   * - release 1.1 layout rebuilt from 69b5a91 (make eco_gds), sign-off power for the breakdown
+     - power, 119.10 mW, core 51.94 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0.917
+     - r14_power_breakdown
+     - judged 69b5a91
