@@ -262,15 +262,107 @@ PH0 holds microphones 0 to 3 and PH1 microphones 4 to 7, side by side, so that r
 Correlation
 -----------
 
-Pairs are numbered p = 0 to 27 in the order (0,1), (0,2), ..., (0,7), (1,2), ..., (6,7), with i < j. Lag index l = 0 to 255 stands for tau = (l - 128) / 8 samples. At bin k its phase is theta(k, l) = k (l - 128) mod 8192, in units of 2 pi / 8192, which a lane keeps in a 13-bit accumulator stepped by l - 128 each bin from 0 before bin 1.
+Pairs are numbered p = 0 to 27 in the order (0,1), (0,2), ..., (0,7), (1,2), ..., (6,7), with i < j. Lag index l = 0 to 255 stands for tau = (l - 128) / 8 samples. At bin k its phase is theta(k, l) = k (l - 128) mod 8192, in units of 2 pi / 8192.
 
 The term of pair p, bin k and lag l uses d = (2 phi_i - 2 phi_j - theta) mod 8192 and a 256-entry cosine table COS8[q] = rnd(127 cos(2 pi q / 256)):
 
     term = COS8[((d + 16) >> 5) mod 256]
 
-The correlation of pair p at lag l is C(p, l) = sum of term over k = 1 to 256, between -32,512 and 32,512. It is the sum of equation (8) of the reference with N = 1,024, N/4 = 256 bins, and beta = 8 tau.
+The correlation of pair p at lag l is C(p, l) = sum of term over k = 1 to 256, between -32,512 and 32,512. It is the sum of equation (8) of the reference with N = 1,024, N/4 = 256 bins, and beta = 8 tau. Because C(p, l) is an integer sum, its value does not depend on the order in which the bins are taken.
 
-The search runs in the order pair, lag group of LANES lags, bin. Group g holds lags g LANES to g LANES + LANES - 1, and there are ceil(256 / LANES) groups. Each cycle one bin row is read, the pair select picks phi_i and phi_j, and every lane adds its term. A search takes 28 x ceil(256 / LANES) x 256 cycles (458,752 at four lanes) plus the pipeline's fill. Where LANES does not divide 256 (5, 6, 7), the last group's upper lanes would compute lags 256 and above. Each lane carries a valid bit, set only for a lag below 256, that gates its fold write and its peak compare, so that no lag outside the grid reaches the plane or the results (design review R2).
+Search order
+~~~~~~~~~~~~
+
+Each pair's lags are split into NG = ceil(256 / LANES) lag groups of LANES lags, and a search takes the G = 28 NG groups in the order pair, then lag group. Group g has pair p = g / NG and lag base b = LANES (g mod NG), and lane n (0 to LANES - 1) computes lag l = b + n. Where LANES does not divide 256 (5, 6, 7), the last group's upper lanes would compute lags 256 and above. Each lane result carries a valid bit, set only for a lag below 256, that gates its fold write and its peak compare, so that no lag outside the grid reaches the plane or the results (design review R2). Such a lane computes its sum with theta(k, l - 256), as release 1.1 does, and the sum is never used.
+
+Phase-row reuse
+~~~~~~~~~~~~~~~
+
+One bin row of PH0 and PH1 serves SLOTS = K lag groups, so the phase macros are read, and the bin row's nets switch, once every K cycles. SLOTS is a parameter of ssl_core and corr_engine. It is 4 in the chip, and 1 to 5 are allowed. SLOTS = 1 gives the search of release 1.1, cycle for cycle at every output of corr_engine.
+
+The search runs in rounds of K cycles, counted from t = 0 in the cycle after the decision. Round t reads row r = t mod 256 of the hop's half (bin k = r + 1) in its first cycle, and the row is held for the whole round. Cycle j of the round (cycle t K + j) serves slot j with that row. No row is read after the round that holds the last group's last bin.
+
+Slot j takes groups j, j + K, j + 2 K and so on, across pair boundaries, so that group g = q K + j is the q-th group of slot j. Its first group begins in round s_j = j floor(256 / K), and every group spans 256 consecutive rounds. The q-th group of slot j therefore takes rounds s_j + 256 q to s_j + 256 q + 255 and sees the rows s_j to 255 and then 0 to s_j - 1, that is the bins in wrapped order. A slot is idle before round s_j and after its last group.
+
+.. list-table:: Slot start rows at SLOTS = 4
+   :header-rows: 1
+
+   * - Slot j
+     - Groups
+     - Start row s_j
+     - Bins of each group, in order
+   * - 0
+     - 0, 4, 8, ...
+     - 0
+     - 1 to 256
+   * - 1
+     - 1, 5, 9, ...
+     - 64
+     - 65 to 256, then 1 to 64
+   * - 2
+     - 2, 6, 10, ...
+     - 128
+     - 129 to 256, then 1 to 128
+   * - 3
+     - 3, 7, 11, ...
+     - 192
+     - 193 to 256, then 1 to 192
+
+Lag phase
+~~~~~~~~~
+
+Each slot keeps one 13-bit lag-phase accumulator, Phi = k (b - 128) mod 8192 for the base b of its present group, and lane n of the slot uses theta(k, b + n) = Phi + n k mod 8192. Phi is preset at the group's first row s_j to (s_j + 1)(b - 128) mod 8192 and stepped by b - 128 every round. At the wrap from row 255 (bin 256) to row 0 (bin 1), it is set to b - 128, so that 256 (b - 128) is taken off. The accumulator, like the table index, runs 16 below these values, so that the index needs no rounding add.
+
+Every lane keeps a 16-bit sum for each slot and shares its pipeline (pair select, phase difference, table index, term) among the slots, one slot a cycle.
+
+Completion
+~~~~~~~~~~
+
+A group's result is one group_valid pulse with group_pair, group_base, group_sums and group_lane_valid, and group_last is set with the search's last group, g = G - 1. The pulse of group g = q K + j comes 8 cycles after the cycle (s_j + 256 q + 255) K + j, which serves that group's last bin. Groups therefore complete in increasing g, pair-major and in ascending lag, as plane_update and peak_search take them. With s = floor(256 / K), the spacing from slot j to slot j + 1 is s K + 1 cycles, and from slot K - 1 to slot 0 of the next q it is 256 K - (K - 1)(s K + 1).
+
+.. list-table:: Completion spacing
+   :header-rows: 1
+
+   * - SLOTS
+     - Cycles between group_valid pulses
+   * - 1, 3, 5
+     - 256
+   * - 2
+     - 257, 255
+   * - 4
+     - 257, 257, 257, 253
+
+Every spacing lies between 256 - K and 256 + K cycles, far above the 2 LANES + 8 cycles that plane_update needs for a group.
+
+The last group's last bin is served in cycle (s_j + 256 q + 255) K + j for g = G - 1, against 256 G - 1 at SLOTS = 1, which is 255 (K - 1) + j (s K - 255) cycles later. G = 28 NG is a multiple of 4, so at SLOTS = 4 the last group falls to slot 3 and every search is 768 cycles longer at any lane count. At LANES = 4 and SLOTS = 4 the last bin is served in cycle 459,519, and its group_valid pulse follows in cycle 459,527.
+
+bist_active, or capture_run low, stops a search at once: no further group_valid, no further read, and the lane clock gate closes. A start after a stop begins again at round 0 with every slot reset.
+
+Clock gates
+~~~~~~~~~~~
+
+The lane clock gate is open from the start of a search until its last group's sums are taken. Behind it, every bank that loads once per round or once per slot cycle has a gate of its own, whose enable is the bank's whole load condition. No bank behind these gates has a hold multiplexer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate in corr_engine
+     - Registers
+     - Enable
+   * - u_lane_clock_gate
+     - the lane pipeline, the slot gates below
+     - search under way (search_busy_q)
+   * - u_row_clock_gate
+     - held bin row, 128 bits
+     - pipeline stage 2 of a row read (once per round)
+   * - g_slot[j].u_phase_clock_gate
+     - lag-phase accumulator of slot j, 13 bits
+     - pipeline stage 3 holds an active cycle of slot j
+   * - g_slot[j].u_sum_clock_gate
+     - the 16-bit sum of slot j in every lane
+     - pipeline stage 7 holds an active cycle of slot j
+
+The lag phase and the sums load in different cycles of a slot (stages 3 and 7 after the read), so each has its own gate. The test enable of every gate is scan_en.
 
 Fold and peak
 -------------
@@ -286,7 +378,7 @@ The peak of pair p is the lag with the largest P' over l = 0 to 255; of equal va
 Hop schedule
 ------------
 
-Cycles count from the hop's end. The figures are for LANES = 4, as measured in the bench's workload run.
+Cycles count from the hop's end. The figures are for LANES = 4 and SLOTS = 4, from release 1.1's measured schedule and the search length given in Correlation.
 
 .. list-table::
    :header-rows: 1
@@ -301,13 +393,13 @@ Cycles count from the hop's end. The figures are for LANES = 4, as measured in t
      - about 46,000
      - 46,000
    * - search, with fold and running peak overlapped
-     - 458,774
-     - 504,800
+     - 459,542
+     - 505,600
    * - results and interrupt
      - a few
-     - 504,790 (measured)
+     - 505,560
 
-The deadline is 600,000 cycles. A search takes 28 x ceil(256 / LANES) x 256 cycles plus its pipeline's fill, so at six lanes a hop would end near 354,000 (measured 354,260) and at eight near 276,000. The hop period is 655,360 cycles, so a hop is always reported before the next one ends.
+The deadline is 600,000 cycles. A search takes 28 x ceil(256 / LANES) x 256 cycles at SLOTS = 1, plus its pipeline's fill, and phase-row reuse at SLOTS = 4 adds 768 cycles to it (see Correlation). At SLOTS = 4 a hop would therefore end near 355,000 at six lanes and near 277,000 at eight. The hop period is 655,360 cycles, so a hop is always reported before the next one ends.
 
 Interrupt
 ---------

@@ -174,7 +174,7 @@ phase_store owns PH0 and PH1. Its four clients never use it in the same cycle, a
 Correlation
 -----------
 
-corr_engine starts on decision_valid with vad_fire, reads rows of half hop_half, and hands each finished lag group to plane_update:
+corr_engine starts on decision_valid with vad_fire, reads rows of half hop_half, and hands each finished lag group to plane_update. It reads one bin row every SLOTS cycles (row_read high for one cycle a round) and serves SLOTS lag groups from it, and the groups still come out one at a time in pair-major, ascending-lag order (see the specification, section Correlation):
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +201,7 @@ corr_engine starts on decision_valid with vad_fire, reads rows of half hop_half,
      - plane_update, regs
      - its value, at most 24 cycles later
 
-plane_update owns PL0 to PL3 and clears them during init_busy. A group's folds take at most 2 LANES + 8 cycles and groups come every 256, so the host read waits for a free cycle.
+plane_update owns PL0 to PL3 and clears them during init_busy. A group's folds take at most 2 LANES + 8 cycles and groups come 256 - SLOTS to 256 + SLOTS cycles apart, so the host read waits for a free cycle.
 
 Register port
 -------------
