@@ -1,29 +1,32 @@
 module corr_lane #(
-  parameter int INDEX = 0
+  parameter int INDEX = 0,
+  parameter int SLOTS = 4,
+  parameter bit LAG_WRAP = 1'b0
 ) (
-  input  wire         clk,
-  input  wire         rst_n,
-  input  wire         lag_load,
-  input  wire [7:0]   lag_base,
-  input  wire         theta_first,
-  input  wire [11:0]  delta,
-  input  wire         accumulate_first,
-  input  wire         accumulate_last,
-  output logic [15:0] sum,
-  output logic        sum_valid
+  input  wire             clk,
+  input  wire [SLOTS-1:0] slot_clk,
+  input  wire             rst_n,
+  input  wire [12:0]      slot_phase,
+  input  wire [8:0]       bin_number,
+  input  wire             top_group,
+  input  wire [11:0]      delta,
+  input  wire [SLOTS-1:0] slot_select,
+  input  wire             accumulate_first,
+  input  wire             accumulate_last,
+  output logic [15:0]     sum
 );
 
-  logic [8:0]  lag_q;
-  logic [12:0] step;
+  logic [12:0] lane_offset;
+  logic [12:0] wrap_offset;
   logic [12:0] theta_q;
   logic [7:0]  index_q;
   logic [6:0]  angle;
   logic [6:0]  magnitude;
   logic [7:0]  term_q;
-  logic [15:0] accumulator_q;
+  logic [SLOTS-1:0][15:0] slot_sum;
+  logic [15:0] held_sum;
   logic [15:0] accumulator_base;
   logic [15:0] accumulator_next;
-  logic        group_valid_q;
 
   // quarter-wave cosine table, items printed by cosine_table.py
   function automatic logic [6:0] cosine_magnitude(input logic [6:0] angle_index);
@@ -97,26 +100,23 @@ module corr_lane #(
     endcase
   endfunction
 
-  // lag of this lane, bit 8 set beyond the grid
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lag_q <= '0;
-    end else if (lag_load) begin
-      lag_q <= {1'b0, lag_base} + 9'(INDEX);
+  // lane phase k (l - 128) from the slot's k (b - 128), 16 below it like the slot phase
+  assign lane_offset = 13'(INDEX) * {4'd0, bin_number};
+
+  generate
+    if (LAG_WRAP) begin : g_lag_wrap
+      // a lag past 255 takes the phase of l - 256, as release 1.1 did with its 8-bit lag
+      assign wrap_offset = top_group ? {bin_number[4:0], 8'd0} : 13'd0;
+    end else begin : g_no_lag_wrap
+      assign wrap_offset = 13'd0;
     end
-  end
+  endgenerate
 
-  // lag phase step l - 128
-  assign step = {{6{~lag_q[7]}}, lag_q[6:0]};
-
-  // theta runs 16 below k (l - 128) so that the table index below needs no rounding add
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       theta_q <= '0;
-    end else if (theta_first) begin
-      theta_q <= step - 13'd16;
     end else begin
-      theta_q <= theta_q + step;
+      theta_q <= slot_phase + lane_offset - wrap_offset;
     end
   end
 
@@ -143,34 +143,40 @@ module corr_lane #(
     end
   end
 
-  // accumulate
-  assign accumulator_base = accumulate_first ? 16'd0 : accumulator_q;
+  // accumulate into the sum of the slot at this stage
+  always_comb begin
+    held_sum = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      held_sum = held_sum | (slot_select[j] ? slot_sum[j] : 16'd0);
+    end
+  end
+
+  assign accumulator_base = accumulate_first ? 16'd0 : held_sum;
   assign accumulator_next = accumulator_base + {{8{term_q[7]}}, term_q};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      accumulator_q <= '0;
-    end else begin
-      accumulator_q <= accumulator_next;
-    end
-  end
+  // each slot's sum is clocked only in that slot's accumulate cycle
+  genvar slot;
+  generate
+    for (slot = 0; slot < SLOTS; slot++) begin : g_slot
+      logic [15:0] sum_q;
 
-  // the lag register already holds the next group when its last term arrives
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      group_valid_q <= 1'b0;
-    end else if (accumulate_first) begin
-      group_valid_q <= ~lag_q[8];
+      always_ff @(posedge slot_clk[slot] or negedge rst_n) begin
+        if (!rst_n) begin
+          sum_q <= '0;
+        end else begin
+          sum_q <= accumulator_next;
+        end
+      end
+
+      assign slot_sum[slot] = sum_q;
     end
-  end
+  endgenerate
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum <= '0;
-      sum_valid <= 1'b0;
     end else if (accumulate_last) begin
       sum <= accumulator_next;
-      sum_valid <= group_valid_q;
     end
   end
 

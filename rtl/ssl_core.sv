@@ -1,5 +1,6 @@
 module ssl_core #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int SLOTS = 4
 ) (
   input  wire        clk_in,
   input  wire        rst_n,
@@ -451,7 +452,7 @@ module ssl_core #(
     .ph1_rdata(ph1_rdata)
   );
 
-  corr_engine #(.LANES(LANES)) u_corr (
+  corr_engine #(.LANES(LANES), .SLOTS(SLOTS)) u_corr (
     .clk(clk_in),
     .rst_n(core_rst_n),
     .scan_en(scan_enable),
