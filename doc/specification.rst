@@ -378,7 +378,7 @@ The peak of pair p is the lag with the largest P' over l = 0 to 255; of equal va
 Hop schedule
 ------------
 
-Cycles count from the hop's end. The figures are for LANES = 4 and SLOTS = 4, from release 1.1's measured schedule and the search length given in Correlation.
+Cycles count from the hop's end. The figures are for LANES = 4 and SLOTS = 4, as measured in the bench's workload run.
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +397,7 @@ Cycles count from the hop's end. The figures are for LANES = 4 and SLOTS = 4, fr
      - 505,600
    * - results and interrupt
      - a few
-     - 505,560
+     - 505,560 (measured)
 
 The deadline is 600,000 cycles. A search takes 28 x ceil(256 / LANES) x 256 cycles at SLOTS = 1, plus its pipeline's fill, and phase-row reuse at SLOTS = 4 adds 768 cycles to it (see Correlation). At SLOTS = 4 a hop would therefore end near 355,000 at six lanes and near 277,000 at eight. The hop period is 655,360 cycles, so a hop is always reported before the next one ends.
 

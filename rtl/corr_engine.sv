@@ -120,18 +120,33 @@ module corr_engine #(
   assign behind = bin_q < start_row;
   assign index_ahead = 8'(pass_index_q) + 8'(slot_q) + (behind ? 8'd0 : 8'(SLOTS));
 
-  always_comb begin
-    if (index_ahead < 8'(SLOTS)) begin
-      slot_pair = pass_pair_q - 5'd1;
-      slot_index = 6'(index_ahead + 8'(GROUPS - SLOTS));
-    end else if (index_ahead >= 8'(GROUPS + SLOTS)) begin
-      slot_pair = pass_pair_q + 5'd1;
-      slot_index = 6'(index_ahead - 8'(GROUPS + SLOTS));
-    end else begin
-      slot_pair = pass_pair_q;
-      slot_index = 6'(index_ahead - 8'(SLOTS));
+  generate
+    if (GROUPS % SLOTS != 0) begin : g_pass_overflow
+      always_comb begin
+        if (index_ahead < 8'(SLOTS)) begin
+          slot_pair = pass_pair_q - 5'd1;
+          slot_index = 6'(index_ahead + 8'(GROUPS - SLOTS));
+        end else if (index_ahead >= 8'(GROUPS + SLOTS)) begin
+          slot_pair = pass_pair_q + 5'd1;
+          slot_index = 6'(index_ahead - 8'(GROUPS + SLOTS));
+        end else begin
+          slot_pair = pass_pair_q;
+          slot_index = 6'(index_ahead - 8'(SLOTS));
+        end
+      end
+    end else begin : g_no_pass_overflow
+      // slot 0's index is then a multiple of SLOTS, so no slot reaches the next pair before slot 0 does
+      always_comb begin
+        if (index_ahead < 8'(SLOTS)) begin
+          slot_pair = pass_pair_q - 5'd1;
+          slot_index = 6'(index_ahead + 8'(GROUPS - SLOTS));
+        end else begin
+          slot_pair = pass_pair_q;
+          slot_index = 6'(index_ahead - 8'(SLOTS));
+        end
+      end
     end
-  end
+  endgenerate
 
   assign slot_active = slot_pair < 5'd28;
   assign slot_first = bin_q == start_row;
