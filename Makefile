@@ -86,23 +86,28 @@ release:
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
-# unit bench of the correlation path at every accepted lane count, lane valid bits included
+# unit bench of the correlation path at every slot count and accepted lane count, lane valid bits included;
+# the 25 models build and run four at a time
 UNIT_CORR_DIR := build/unit_corr_bench
 UNIT_CORR_RTL := rtl/phase_store.sv rtl/corr_engine.sv rtl/corr_lane.sv rtl/plane_update.sv rtl/peak_search.sv rtl/clock_gate.sv
+UNIT_CORR_SLOTS := 1 2 3 4 5
+UNIT_CORR_LANES := 4 5 6 7 8
 
 unit_corr:
 	rm -rf $(UNIT_CORR_DIR)
 	mkdir -p $(UNIT_CORR_DIR)/vectors
 	python3 tb/unit/corr/reference.py $(UNIT_CORR_DIR) > $(UNIT_CORR_DIR)/reference.log
-	for lanes in 4 5 6 7 8; do \
-		verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_corr -GLANES=$$lanes \
-			-Mdir $(UNIT_CORR_DIR)/obj_$$lanes -o sim tb/unit/corr/tb_corr.sv tb/unit/corr/clock_gate_cell.sv $(UNIT_CORR_RTL) \
-			> $(UNIT_CORR_DIR)/build_$$lanes.log 2>&1 || { tail -n 20 $(UNIT_CORR_DIR)/build_$$lanes.log; exit 1; }; \
-		(cd $(UNIT_CORR_DIR) && ./obj_$$lanes/sim +verilator+seed+$$lanes > run_$$lanes.log 2>&1); \
-		grep "^LANES" $(UNIT_CORR_DIR)/run_$$lanes.log || tail -n 20 $(UNIT_CORR_DIR)/run_$$lanes.log; \
-		grep -q "^LANES $$lanes: [0-9]* passed, 0 failed" $(UNIT_CORR_DIR)/run_$$lanes.log \
-			|| { grep -m 2 "^ERROR" $(UNIT_CORR_DIR)/run_$$lanes.log; exit 1; }; \
-	done
+	echo tb/unit/corr/tb_corr.sv tb/unit/corr/clock_gate_cell.sv $(UNIT_CORR_RTL) > $(UNIT_CORR_DIR)/sources.f
+	sh tb/unit/corr/bench.sh $(UNIT_CORR_DIR) || { tail -n 20 $(UNIT_CORR_DIR)/build_runtime.log; exit 1; }
+	for slots in $(UNIT_CORR_SLOTS); do for lanes in $(UNIT_CORR_LANES); do echo $$slots $$lanes; done; done \
+		| xargs -P 4 -n 2 sh tb/unit/corr/bench.sh $(UNIT_CORR_DIR)
+	status=0; \
+	for slots in $(UNIT_CORR_SLOTS); do for lanes in $(UNIT_CORR_LANES); do \
+		log=$(UNIT_CORR_DIR)/run_$${slots}_$${lanes}.log; \
+		grep "^SLOTS" $$log || tail -n 20 $$log; \
+		grep -q "^SLOTS $$slots LANES $$lanes: [0-9]* checks, 0 errors" $$log || { grep -m 2 "^ERROR" $$log; status=1; }; \
+	done; done; \
+	exit $$status
 
 # the small layout picture kept in runs/
 runs_picture: $(PNR_DIR)/6_final.png

@@ -28,7 +28,8 @@ module memory_model #(
 endmodule
 
 module tb_corr #(
-  parameter int LANES = 6
+  parameter int LANES = 6,
+  parameter int SLOTS = 4
 );
   logic clk = 1'b0;
   always #5 clk = ~clk;
@@ -108,7 +109,7 @@ module tb_corr #(
     .ph1_wdata(ph_wdata[1]), .ph1_wmask(ph_wmask[1]), .ph1_rdata(ph_rdata[1])
   );
 
-  corr_engine #(.LANES(LANES)) u_corr_engine (
+  corr_engine #(.LANES(LANES), .SLOTS(SLOTS)) u_corr_engine (
     .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .capture_run(capture_run), .bist_active(bist_active),
     .decision_valid(decision_valid), .vad_fire(vad_fire), .hop_half(hop_half),
     .row_read(row_read), .row_addr(row_addr), .row_data(row_data),
@@ -158,17 +159,22 @@ module tb_corr #(
   // expected values
   logic [127:0] rows_a [256];
   logic [127:0] rows_b [256];
+  logic [127:0] rows_c [256];
   logic [15:0] corr_a [28*256];
   logic [15:0] corr_b [28*256];
+  logic [15:0] corr_c [28*256];
   logic [15:0] plane_1 [28*256];
   logic [15:0] plane_2 [28*256];
   logic [15:0] plane_4 [28*256];
+  logic [15:0] plane_5 [28*256];
   logic [7:0] peak_lag_1 [28];
   logic [7:0] peak_lag_2 [28];
   logic [7:0] peak_lag_4 [28];
+  logic [7:0] peak_lag_5 [28];
   logic [15:0] peak_height_1 [28];
   logic [15:0] peak_height_2 [28];
   logic [15:0] peak_height_4 [28];
+  logic [15:0] peak_height_5 [28];
 
   logic [15:0] expected_corr [28*256];
   logic [15:0] expected_plane [28*256];
@@ -184,11 +190,53 @@ module tb_corr #(
     if (errors < 30) $display("ERROR cycle %0d: %s", cycle, message);
   endtask
 
-  // group monitor, every lane against C(p, l) and its valid bit
+  // search schedule
+  localparam int GROUPS_PER_PAIR = (256 + LANES - 1) / LANES;
+  localparam int GROUPS = 28 * GROUPS_PER_PAIR;
+  localparam int STRIDE = 256 / SLOTS;
+
+  // release 1.1 delays from the decision, to a group's pulse after its last round and to the first row read
+  localparam int PIPELINE = 9;
+  localparam int FIRST_READ = 1;
+
+  function automatic int last_round(input int group);
+    return (group % SLOTS) * STRIDE + 256 * (group / SLOTS) + 255;
+  endfunction
+
+  function automatic int completion(input int group);
+    return last_round(group) * SLOTS + group % SLOTS + PIPELINE;
+  endfunction
+
+  localparam int ROUNDS = ((GROUPS - 1) % SLOTS) * STRIDE + 256 * ((GROUPS - 1) / SLOTS) + 256;
+
+  // group monitor, order, schedule, and every lane against C(p, l) and its valid bit
   int groups_seen = 0;
   int monitor_groups = 0;
+  int search_start = 0;
+  int previous_pulse = 0;
   always @(posedge clk) begin
     if (group_valid && monitor_groups != 0) begin
+      checks++;
+      if (groups_seen >= GROUPS) begin
+        fail($sformatf("group %0d beyond the search's %0d groups", groups_seen, GROUPS));
+      end else if (int'(group_pair) != groups_seen / GROUPS_PER_PAIR
+                   || int'(group_base) != (groups_seen % GROUPS_PER_PAIR) * LANES
+                   || group_last != (groups_seen == GROUPS - 1)) begin
+        fail($sformatf("completion order, group %0d got pair %0d base %0d last %0b want pair %0d base %0d last %0b",
+                       groups_seen, group_pair, group_base, group_last, groups_seen / GROUPS_PER_PAIR,
+                       (groups_seen % GROUPS_PER_PAIR) * LANES, groups_seen == GROUPS - 1));
+      end
+      checks++;
+      if (cycle - search_start != completion(groups_seen))
+        fail($sformatf("completion of group %0d (pair %0d base %0d) at cycle %0d of the search, want %0d",
+                       groups_seen, group_pair, group_base, cycle - search_start, completion(groups_seen)));
+      if (groups_seen > 0) begin
+        checks++;
+        if (cycle - previous_pulse < 256 - SLOTS || cycle - previous_pulse > 256 + SLOTS)
+          fail($sformatf("completion spacing %0d cycles before group %0d, outside %0d to %0d",
+                         cycle - previous_pulse, groups_seen, 256 - SLOTS, 256 + SLOTS));
+      end
+      previous_pulse = cycle;
       groups_seen++;
       for (int lane = 0; lane < LANES; lane++) begin
         int lag;
@@ -203,6 +251,28 @@ module tb_corr #(
           fail($sformatf("lane %0d lag %0d beyond the grid marked valid", lane, lag));
         end
       end
+    end
+  end
+
+  // bin row reads, one every SLOTS cycles, round t reading row t mod 256
+  int reads_seen = 0;
+  int previous_read = 0;
+  int monitor_reads = 0;
+  logic read_half = 1'b0;
+  always @(posedge clk) begin
+    if (row_read && monitor_reads != 0) begin
+      checks++;
+      if (reads_seen == 0) begin
+        if (cycle - search_start < FIRST_READ || cycle - search_start >= FIRST_READ + SLOTS)
+          fail($sformatf("read rate, first row read at cycle %0d of the search", cycle - search_start));
+      end else if (cycle - previous_read != SLOTS) begin
+        fail($sformatf("read rate, row read %0d after %0d cycles, want %0d", reads_seen, cycle - previous_read, SLOTS));
+      end
+      if (reads_seen >= ROUNDS) fail($sformatf("read rate, row read %0d after the last round", reads_seen));
+      if (row_addr !== {read_half, 8'(reads_seen % 256)})
+        fail($sformatf("row read %0d at address %0d, want %0d", reads_seen, row_addr, {read_half, 8'(reads_seen % 256)}));
+      previous_read = cycle;
+      reads_seen++;
     end
   end
 
@@ -320,6 +390,16 @@ module tb_corr #(
     end
   endtask
 
+  // search_done held, since a background host read can span its pulse
+  logic done_seen = 1'b0;
+  int done_cycle = 0;
+  always @(posedge clk) begin
+    if (search_done && !done_seen) begin
+      done_seen = 1'b1;
+      done_cycle = cycle;
+    end
+  end
+
   // background host reads during a search, value before or after the fold
   logic background = 1'b0;
   int background_reads = 0;
@@ -337,14 +417,19 @@ module tb_corr #(
     fold_expect_lag = 0;
     folds_seen = 0;
     groups_seen = 0;
+    reads_seen = 0;
+    read_half = half;
     monitor_groups = 1;
+    monitor_reads = 1;
     decision_valid = 1'b1;
     vad_fire = 1'b1;
     start = cycle;
+    search_start = cycle;
+    done_seen = 1'b0;
     tick();
     decision_valid = 1'b0;
     vad_fire = 1'b0;
-    while (!search_done) begin
+    while (!done_seen) begin
       if (background && ($urandom % 97) == 0) begin
         p = $urandom % 28;
         l = $urandom % 256;
@@ -361,36 +446,82 @@ module tb_corr #(
         break;
       end
     end
-    duration = cycle - start;
+    duration = done_cycle - start;
     if (folds_seen != 28*256) fail($sformatf("%s folds %0d", label, folds_seen));
     if (groups_seen != 28*((256 + LANES - 1)/LANES)) fail($sformatf("%s groups %0d", label, groups_seen));
-    $display("%s: search_done %0d cycles after the decision, %0d groups, %0d folds", label, duration, groups_seen, folds_seen);
+    checks++;
+    if (previous_pulse - search_start != completion(GROUPS - 1))
+      fail($sformatf("%s search length %0d cycles to the last group, want %0d", label, previous_pulse - search_start,
+                     completion(GROUPS - 1)));
+    $display("%s: search_done %0d cycles after the decision, last group at %0d, %0d groups, %0d folds", label,
+             duration, previous_pulse - search_start, groups_seen, folds_seen);
     tick(3);
-    if (u_corr_engine.search_busy_q) fail("lane clock still enabled after the search");
+    checks++;
+    if (reads_seen != ROUNDS) fail($sformatf("%s read rate, %0d row reads, want %0d", label, reads_seen, ROUNDS));
+    if (u_corr_engine.u_lane_clock_gate.enable) fail("lane clock still enabled after the search");
+  endtask
+
+  task automatic write_hop(input logic half, input logic [127:0] rows [256]);
+    logic [127:0] row;
+    hop_half = half;
+    for (int k = 1; k <= 256; k++) begin
+      row = rows[k-1];
+      for (int n = 0; n < 8; n++) begin
+        int m;
+        m = half == 0 ? n : 7 - n;
+        polar_valid = 1'b1;
+        polar_index = 9'(k);
+        polar_mic = 3'(m);
+        polar_phase = row[m*16 +: 12];
+        polar_class = row[m*16 + 12 +: 4];
+        tick();
+        if (($urandom % 5) == 0) begin
+          polar_valid = 1'b0;
+          tick();
+        end
+      end
+    end
+    polar_valid = 1'b0;
+    for (int r = 0; r < 256; r++) begin
+      checks++;
+      if ({g_ph[1].u_mem.mem[256*half + r], g_ph[0].u_mem.mem[256*half + r]} !== rows[r])
+        fail($sformatf("phase row %0d wrong", 256*half + r));
+    end
   endtask
 
   initial begin
     int duration;
-    logic [127:0] row;
     $readmemh("vectors/rows_a.hex", rows_a);
     $readmemh("vectors/rows_b.hex", rows_b);
+    $readmemh("vectors/rows_c.hex", rows_c);
     $readmemh("vectors/corr_a.hex", corr_a);
     $readmemh("vectors/corr_b.hex", corr_b);
+    $readmemh("vectors/corr_c.hex", corr_c);
     $readmemh("vectors/plane_1.hex", plane_1);
     $readmemh("vectors/plane_2.hex", plane_2);
     $readmemh("vectors/plane_4.hex", plane_4);
+    $readmemh("vectors/plane_5.hex", plane_5);
     $readmemh("vectors/peak_lag_1.hex", peak_lag_1);
     $readmemh("vectors/peak_lag_2.hex", peak_lag_2);
     $readmemh("vectors/peak_lag_4.hex", peak_lag_4);
+    $readmemh("vectors/peak_lag_5.hex", peak_lag_5);
     $readmemh("vectors/peak_height_1.hex", peak_height_1);
     $readmemh("vectors/peak_height_2.hex", peak_height_2);
     $readmemh("vectors/peak_height_4.hex", peak_height_4);
+    $readmemh("vectors/peak_height_5.hex", peak_height_5);
 
     for (int w = 0; w < 512; w++) begin
       g_pl[0].u_mem.mem[w] = {$urandom, $urandom};
       g_pl[1].u_mem.mem[w] = {$urandom, $urandom};
       g_pl[2].u_mem.mem[w] = {$urandom, $urandom};
       g_pl[3].u_mem.mem[w] = {$urandom, $urandom};
+    end
+
+    for (int group = 1; group <= SLOTS; group++) begin
+      checks++;
+      if (completion(group) - completion(group - 1)
+          != (group < SLOTS ? STRIDE * SLOTS + 1 : 256 * SLOTS - (SLOTS - 1) * (STRIDE * SLOTS + 1)))
+        fail($sformatf("schedule reference, spacing before group %0d", group));
     end
 
     tick(3);
@@ -419,32 +550,8 @@ module tb_corr #(
     end
 
     // both hops through the polar port, field by field
-    for (int half = 0; half < 2; half++) begin
-      hop_half = half[0];
-      for (int k = 1; k <= 256; k++) begin
-        row = half == 0 ? rows_a[k-1] : rows_b[k-1];
-        for (int n = 0; n < 8; n++) begin
-          int m;
-          m = half == 0 ? n : 7 - n;
-          polar_valid = 1'b1;
-          polar_index = 9'(k);
-          polar_mic = 3'(m);
-          polar_phase = row[m*16 +: 12];
-          polar_class = row[m*16 + 12 +: 4];
-          tick();
-          if (($urandom % 5) == 0) begin
-            polar_valid = 1'b0;
-            tick();
-          end
-        end
-      end
-    end
-    polar_valid = 1'b0;
-    for (int r = 0; r < 512; r++) begin
-      checks++;
-      if ({g_ph[1].u_mem.mem[r], g_ph[0].u_mem.mem[r]} !== (r < 256 ? rows_a[r] : rows_b[r - 256]))
-        fail($sformatf("phase row %0d wrong", r));
-    end
+    write_hop(1'b0, rows_a);
+    write_hop(1'b1, rows_b);
 
     capture_run = 1'b1;
     tick(5);
@@ -478,6 +585,7 @@ module tb_corr #(
     // step 3, a search stopped by memory test, then the init sequence
     background = 1'b0;
     monitor_groups = 0;
+    monitor_reads = 0;
     hop_half = 1'b0;
     smooth = 3'd5;
     decision_valid = 1'b1;
@@ -506,7 +614,7 @@ module tb_corr #(
     capture_run = 1'b1;
     tick(1000);
     quiet = 1'b0;
-    if (u_corr_engine.search_busy_q) fail("lane clock enabled after a stop");
+    if (u_corr_engine.u_lane_clock_gate.enable) fail("lane clock enabled after a stop");
     check_peaks("after the stop", peak_lag_2, peak_height_2);
     for (int i = 0; i < 28*256; i++) expected_plane[i] = 16'd0;
     check_plane("after the stop");
@@ -521,7 +629,18 @@ module tb_corr #(
     check_peaks("step 4", peak_lag_4, peak_height_4);
     check_plane("step 4");
 
-    $display("LANES %0d: %0d passed, %0d failed", LANES, checks - errors, errors);
+    // step 5, shift 0, pairs 0 and 27 with equal maxima on two far lags
+    background = 1'b0;
+    write_hop(1'b0, rows_c);
+    expected_corr = corr_c;
+    previous_plane = expected_plane;
+    expected_plane = plane_5;
+    background = 1'b1;
+    search("step 5", 1'b0, 3'd0, duration);
+    check_peaks("step 5", peak_lag_5, peak_height_5);
+    check_plane("step 5");
+
+    $display("SLOTS %0d LANES %0d: %0d checks, %0d errors", SLOTS, LANES, checks, errors);
     $finish;
   end
 endmodule
