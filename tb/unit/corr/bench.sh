@@ -26,6 +26,6 @@ if verilate $2 $3 $dir/obj_$name > $log 2>&1 \
   cd $dir
   ./obj_$name/sim +verilator+seed+$2$3 > run_$name.log 2>&1 || true
 else
-  echo "SLOTS $2 LANES $3: build failed" > $dir/run_$name.log
+  echo "SLOTS $2 LANES $3: build failed, see $log" > $dir/run_$name.log
   tail -n 20 $log >> $dir/run_$name.log
 fi
