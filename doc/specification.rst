@@ -414,6 +414,71 @@ The PDM and TDM units run on clk_in and get the divided clocks' phases as one-cy
 
 Clock gates (the kit's latch gate with a test enable, behind clock_gate) stop the FFT engine, the CORDIC, the lanes and the BIST controller while they are idle. Their test enable is scan_en gated by test mode (scan_enable_gate), the same net that drives the scan enable of every scan flip-flop, so that scan_en has no effect outside test mode.
 
+Register banks that load seldom have gates of their own, listed below with the share of cycles in which each opens in the bench's run test=workload. A bank gate's enable is the bank's whole load condition, its clear included, and the bank has no hold multiplexer behind it, so that a gate stuck open changes what the bank holds and is seen at the pins (design review P4 and P5). Every enable comes from registers through at most a few gates. The latch of the gate closes at the rising edge of clk_in, so the enable has the whole cycle.
+
+Where a bank was cleared in every cycle with capture_run low or BIST active, the unit now clears it once, in the first such cycle, with a pulse (clear) from a register that holds the previous cycle's state (active_q). The bank then stays unclocked and zero until capture restarts, as before. Two banks lose a clear that no later read could see: the staged halves, which are both loaded before their row is written, and the detector's item count and energy, which every hop's hop_start clears before its first item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Bank
+     - Flip-flops
+     - Enable
+     - Open (workload)
+   * - u_cic.u_integrator1_gate, 2, 3
+     - integrator ring of each stage
+     - 3 x 136
+     - stage1_q (stage2_q, stage3_q) or clear
+     - 20%
+   * - u_cic.u_comb1_gate, 2
+     - comb delay ring and comb output
+     - 2 x 153
+     - comb1_q (comb2_q) or clear
+     - 0.62%
+   * - u_cic.u_comb3_gate
+     - comb delay ring and cic_data
+     - 152
+     - comb3_q or clear
+     - 0.62%
+   * - u_samples.g_pending[m].u_clock_gate
+     - sample buffer entry of microphone m
+     - 8 x 16
+     - sample_valid and sample_mic = m
+     - 0.039%
+   * - u_samples.u_stage_even_gate, u_stage_odd_gate
+     - staged row, even or odd microphones
+     - 2 x 64
+     - stage3_q and not stage_odd3_q (stage_odd3_q)
+     - 0.005%
+   * - u_samples.u_hop_count_gate
+     - hop_count
+     - 16
+     - hop_end or clear
+     - one cycle a hop
+   * - u_tdm.g_latest[m].u_clock_gate
+     - latest sample of microphone m
+     - 8 x 16
+     - sample_valid and sample_mic = m, or clear
+     - 0.039%
+   * - u_tdm.u_frame_gate
+     - frame shift register
+     - 128
+     - tdm_launch and (frame_end_q or bit_q[4] low), or clear
+     - 5.0%
+   * - u_vad.u_sums_gate
+     - item count and energy
+     - 27
+     - polar_valid or hop_start
+     - 0.30%
+   * - u_peak.g_pair[p].u_clock_gate
+     - running result of pair p
+     - 28 x 24
+     - fold_valid and fold_lag = 255 and fold_pair = p
+     - one cycle a search
+
+Other banks stay on the ungated tree because a gate stuck open there would not be seen at the pins: the reported peaks in peak_search and the results in the register block equal their source whenever the host can read them, and the FIR's operand, product, accumulator and output registers, like the sample store's SH write data, are only read in the cycle after they load. The frame register's gate leaves TDM_EN out. With TDM_EN clear nothing is sent, and the register loads a whole new frame before the output resumes, so a gate on TDM_EN would save nothing on the workload run, where TDM is on, and a fault in it could not be seen at the pins. The PDM capture flops (eight, loaded once in 40 cycles) are too few to pay for a gate.
+
 Test
 ----
 

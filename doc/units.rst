@@ -29,7 +29,7 @@ Common control
      - scan mode
    * - scan_enable
      - scan_enable_gate (scan_en and test_mode)
-     - scan shift; test enable of every clock gate and scan enable of every scan flip-flop
+     - scan shift; test enable of every clock gate and scan enable of every scan flip-flop; port scan_en of fft_engine, cordic_polar, corr_engine and mbist_ctrl, and of the units with bank gates: cic_decim, sample_store, tdm_tx, vad and peak_search
 
 Memory wrapper ports
 --------------------
