@@ -1,6 +1,7 @@
 module cic_decim (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         capture_run,
   input  wire         bist_active,
   input  wire  [7:0]  pdm_bits,
@@ -32,8 +33,17 @@ module cic_decim (
   logic       comb3_q;
   logic signed [16:0] comb1_out_q;
   logic signed [16:0] comb2_out_q;
+  logic       active_q;
+
+  logic integrator1_clk;
+  logic integrator2_clk;
+  logic integrator3_clk;
+  logic comb1_clk;
+  logic comb2_clk;
+  logic comb3_clk;
 
   wire active = capture_run && !bist_active;
+  wire clear = active_q && !active;
 
   wire signed [16:0] step = pdm_bits[mic_q] ? 17'sd1 : -17'sd1;
   wire signed [16:0] integrator1_next = integrator1_q[0] + step;
@@ -42,6 +52,15 @@ module cic_decim (
   wire signed [16:0] comb1_next = integrator3_q[7] - delay1_q[0];
   wire signed [16:0] comb2_next = comb1_out_q - delay2_q[0];
   wire signed [16:0] comb3_next = comb2_out_q - delay3_q[0];
+
+  // the state banks are cleared once when capture stops and stay unclocked until it restarts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_q <= 1'b0;
+    end else begin
+      active_q <= active;
+    end
+  end
 
   // sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -85,104 +104,177 @@ module cic_decim (
   end
 
   // integrators
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_integrator1_gate (
+    .clk(clk),
+    .enable(stage1_q || clear),
+    .test_enable(scan_en),
+    .gclk(integrator1_clk)
+  );
+
+  clock_gate u_integrator2_gate (
+    .clk(clk),
+    .enable(stage2_q || clear),
+    .test_enable(scan_en),
+    .gclk(integrator2_clk)
+  );
+
+  clock_gate u_integrator3_gate (
+    .clk(clk),
+    .enable(stage3_q || clear),
+    .test_enable(scan_en),
+    .gclk(integrator3_clk)
+  );
+
+  always_ff @(posedge integrator1_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int m = 0; m < 8; m++) begin
         integrator1_q[m] <= '0;
-        integrator2_q[m] <= '0;
-        integrator3_q[m] <= '0;
       end
     end else if (!active) begin
       for (int m = 0; m < 8; m++) begin
         integrator1_q[m] <= '0;
+      end
+    end else begin
+      for (int m = 0; m < 7; m++) begin
+        integrator1_q[m] <= integrator1_q[m + 1];
+      end
+      integrator1_q[7] <= integrator1_next;
+    end
+  end
+
+  always_ff @(posedge integrator2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int m = 0; m < 8; m++) begin
         integrator2_q[m] <= '0;
+      end
+    end else if (!active) begin
+      for (int m = 0; m < 8; m++) begin
+        integrator2_q[m] <= '0;
+      end
+    end else begin
+      for (int m = 0; m < 7; m++) begin
+        integrator2_q[m] <= integrator2_q[m + 1];
+      end
+      integrator2_q[7] <= integrator2_next;
+    end
+  end
+
+  always_ff @(posedge integrator3_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int m = 0; m < 8; m++) begin
+        integrator3_q[m] <= '0;
+      end
+    end else if (!active) begin
+      for (int m = 0; m < 8; m++) begin
         integrator3_q[m] <= '0;
       end
     end else begin
-      if (stage1_q) begin
-        for (int m = 0; m < 7; m++) begin
-          integrator1_q[m] <= integrator1_q[m + 1];
-        end
-        integrator1_q[7] <= integrator1_next;
+      for (int m = 0; m < 7; m++) begin
+        integrator3_q[m] <= integrator3_q[m + 1];
       end
-      if (stage2_q) begin
-        for (int m = 0; m < 7; m++) begin
-          integrator2_q[m] <= integrator2_q[m + 1];
-        end
-        integrator2_q[7] <= integrator2_next;
-      end
-      if (stage3_q) begin
-        for (int m = 0; m < 7; m++) begin
-          integrator3_q[m] <= integrator3_q[m + 1];
-        end
-        integrator3_q[7] <= integrator3_next;
-      end
+      integrator3_q[7] <= integrator3_next;
     end
   end
 
   // combs
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_comb1_gate (
+    .clk(clk),
+    .enable(comb1_q || clear),
+    .test_enable(scan_en),
+    .gclk(comb1_clk)
+  );
+
+  clock_gate u_comb2_gate (
+    .clk(clk),
+    .enable(comb2_q || clear),
+    .test_enable(scan_en),
+    .gclk(comb2_clk)
+  );
+
+  clock_gate u_comb3_gate (
+    .clk(clk),
+    .enable(comb3_q || clear),
+    .test_enable(scan_en),
+    .gclk(comb3_clk)
+  );
+
+  always_ff @(posedge comb1_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int m = 0; m < 8; m++) begin
         delay1_q[m] <= '0;
-        delay2_q[m] <= '0;
-        delay3_q[m] <= '0;
       end
       comb1_out_q <= '0;
-      comb2_out_q <= '0;
     end else if (!active) begin
       for (int m = 0; m < 8; m++) begin
         delay1_q[m] <= '0;
-        delay2_q[m] <= '0;
-        delay3_q[m] <= '0;
       end
       comb1_out_q <= '0;
+    end else begin
+      for (int m = 0; m < 7; m++) begin
+        delay1_q[m] <= delay1_q[m + 1];
+      end
+      delay1_q[7] <= integrator3_q[7];
+      comb1_out_q <= comb1_next;
+    end
+  end
+
+  always_ff @(posedge comb2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int m = 0; m < 8; m++) begin
+        delay2_q[m] <= '0;
+      end
+      comb2_out_q <= '0;
+    end else if (!active) begin
+      for (int m = 0; m < 8; m++) begin
+        delay2_q[m] <= '0;
+      end
       comb2_out_q <= '0;
     end else begin
-      if (comb1_q) begin
-        for (int m = 0; m < 7; m++) begin
-          delay1_q[m] <= delay1_q[m + 1];
-        end
-        delay1_q[7] <= integrator3_q[7];
-        comb1_out_q <= comb1_next;
+      for (int m = 0; m < 7; m++) begin
+        delay2_q[m] <= delay2_q[m + 1];
       end
-      if (comb2_q) begin
-        for (int m = 0; m < 7; m++) begin
-          delay2_q[m] <= delay2_q[m + 1];
-        end
-        delay2_q[7] <= comb1_out_q;
-        comb2_out_q <= comb2_next;
+      delay2_q[7] <= comb1_out_q;
+      comb2_out_q <= comb2_next;
+    end
+  end
+
+  // the output word loads with the last comb
+  always_ff @(posedge comb3_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int m = 0; m < 8; m++) begin
+        delay3_q[m] <= '0;
       end
-      if (comb3_q) begin
-        for (int m = 0; m < 7; m++) begin
-          delay3_q[m] <= delay3_q[m + 1];
-        end
-        delay3_q[7] <= comb2_out_q;
+      cic_data <= '0;
+    end else if (!active) begin
+      for (int m = 0; m < 8; m++) begin
+        delay3_q[m] <= '0;
+      end
+      cic_data <= '0;
+    end else begin
+      for (int m = 0; m < 7; m++) begin
+        delay3_q[m] <= delay3_q[m + 1];
+      end
+      delay3_q[7] <= comb2_out_q;
+      if (comb3_next[16] != comb3_next[15]) begin
+        cic_data <= {comb3_next[16], {15{comb3_next[15]}}};
+      end else begin
+        cic_data <= comb3_next[15:0];
       end
     end
   end
 
-  // clamp and output
+  // output strobe and microphone
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cic_data <= '0;
       cic_mic <= '0;
       cic_valid <= 1'b0;
     end else if (!active) begin
-      cic_data <= '0;
       cic_mic <= '0;
       cic_valid <= 1'b0;
     end else begin
       cic_valid <= comb3_q;
       if (cic_valid) begin
         cic_mic <= cic_mic + 3'd1;
-      end
-      if (comb3_q) begin
-        if (comb3_next[16] != comb3_next[15]) begin
-          cic_data <= {comb3_next[16], {15{comb3_next[15]}}};
-        end else begin
-          cic_data <= comb3_next[15:0];
-        end
       end
     end
   end

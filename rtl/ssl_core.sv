@@ -258,6 +258,7 @@ module ssl_core #(
   cic_decim u_cic (
     .clk(clk_in),
     .rst_n(core_rst_n),
+    .scan_en(scan_enable),
     .capture_run(capture_run),
     .bist_active(bist_active),
     .pdm_bits(pdm_bits),
