@@ -345,6 +345,7 @@ module ssl_core #(
   tdm_tx u_tdm (
     .clk(clk_in),
     .rst_n(core_rst_n),
+    .scan_en(scan_enable),
     .capture_run(capture_run),
     .bist_active(bist_active),
     .tdm_en(tdm_en),

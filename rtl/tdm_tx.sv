@@ -1,6 +1,7 @@
 module tdm_tx (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         capture_run,
   input  wire         bist_active,
   input  wire         tdm_en,
@@ -13,48 +14,84 @@ module tdm_tx (
   output logic        tdm_sdata
 );
 
-  logic [15:0]  latest_q [8];
-  logic [127:0] frame_q;
-  logic [7:0]   bit_q;
-  logic         frame_end_q;
+  wire  [7:0][15:0] latest_q;
+  logic [127:0]     frame_q;
+  logic [7:0]       bit_q;
+  logic             frame_end_q;
+  logic             active_q;
+  logic [7:0]       latest_clk;
+  logic             frame_clk;
 
   wire active = capture_run && !bist_active;
+  wire clear = active_q && !active;
+  wire frame_load = tdm_launch && (frame_end_q || !bit_q[4]);
 
-  // latest sample of each microphone
+  // the sample and frame banks are cleared once when capture stops and stay unclocked until it restarts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int m = 0; m < 8; m++) begin
-        latest_q[m] <= '0;
+      active_q <= 1'b0;
+    end else begin
+      active_q <= active;
+    end
+  end
+
+  // latest sample of each microphone, a clock gate each
+  for (genvar m = 0; m < 8; m++) begin : g_latest
+    clock_gate u_clock_gate (
+      .clk(clk),
+      .enable((sample_valid && sample_mic == 3'(m)) || clear),
+      .test_enable(scan_en),
+      .gclk(latest_clk[m])
+    );
+
+    logic [15:0] latest;
+
+    always_ff @(posedge latest_clk[m] or negedge rst_n) begin
+      if (!rst_n) begin
+        latest <= '0;
+      end else if (!active) begin
+        latest <= '0;
+      end else begin
+        latest <= sample_data;
       end
+    end
+
+    assign latest_q[m] = latest;
+  end
+
+  // bit counter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bit_q <= '0;
+      frame_end_q <= 1'b0;
     end else if (!active) begin
-      for (int m = 0; m < 8; m++) begin
-        latest_q[m] <= '0;
-      end
-    end else if (sample_valid) begin
-      latest_q[sample_mic] <= sample_data;
+      bit_q <= '0;
+      frame_end_q <= 1'b0;
+    end else if (tdm_launch) begin
+      bit_q <= bit_q + 8'd1;
+      frame_end_q <= bit_q == 8'd254;
     end
   end
 
   // frame shift register, loaded at the last bit of the frame before
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_frame_gate (
+    .clk(clk),
+    .enable(frame_load || clear),
+    .test_enable(scan_en),
+    .gclk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bit_q <= '0;
-      frame_end_q <= 1'b0;
       frame_q <= '0;
     end else if (!active) begin
-      bit_q <= '0;
-      frame_end_q <= 1'b0;
       frame_q <= '0;
-    end else if (tdm_launch) begin
-      bit_q <= bit_q + 8'd1;
-      frame_end_q <= bit_q == 8'd254;
-      if (frame_end_q) begin
-        for (int m = 0; m < 8; m++) begin
-          frame_q[127 - 16 * m -: 16] <= latest_q[m];
-        end
-      end else if (!bit_q[4]) begin
-        frame_q <= {frame_q[126:0], 1'b0};
+    end else if (frame_end_q) begin
+      for (int m = 0; m < 8; m++) begin
+        frame_q[127 - 16 * m -: 16] <= latest_q[m];
       end
+    end else begin
+      frame_q <= {frame_q[126:0], 1'b0};
     end
   end
 
