@@ -1,6 +1,7 @@
 module sample_store (
   input  wire          clk,
   input  wire          rst_n,
+  input  wire          scan_en,
   input  wire          capture_run,
   input  wire          bist_active,
   input  wire          init_busy,
@@ -59,7 +60,7 @@ module sample_store (
   logic [63:0] sh_rdata [4];
 
   logic        pending_q [8];
-  logic [15:0] pending_data_q [8];
+  wire  [7:0][15:0] pending_data_q;
   logic [2:0]  next_mic_q;
   logic [7:0]  sample_q;
   logic [1:0]  base_q;
@@ -89,7 +90,16 @@ module sample_store (
   logic [1:0]  window_field2_q;
   logic [1:0]  window_field3_q;
 
+  logic        active_q;
+  logic [7:0]  pending_clk;
+  logic        hop_count_clk;
+  logic        stage_even_clk;
+  logic        stage_odd_clk;
+  logic [63:0] stage_even_q;
+  logic [63:0] stage_odd_q;
+
   wire active = capture_run && !bist_active;
+  wire clear = active_q && !active;
 
   // window t = 0 to 31 comes from the staged rows, the rest from the ring
   wire       window_staged = window_index[9:5] == 5'd0;
@@ -105,6 +115,15 @@ module sample_store (
 
   assign hop_process = hop_end && run;
 
+  // hop count, cleared once when capture stops and unclocked until it restarts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_q <= 1'b0;
+    end else begin
+      active_q <= active;
+    end
+  end
+
   // sample buffer
   // a window read holds one macro for over 1,024 cycles, during which all
   // eight samples of a period can arrive, so every microphone has an entry
@@ -112,7 +131,6 @@ module sample_store (
     if (!rst_n) begin
       for (int m = 0; m < 8; m++) begin
         pending_q[m] <= 1'b0;
-        pending_data_q[m] <= '0;
       end
     end else if (!active) begin
       for (int m = 0; m < 8; m++) begin
@@ -124,34 +142,67 @@ module sample_store (
       end
       if (sample_valid) begin
         pending_q[sample_mic] <= 1'b1;
-        pending_data_q[sample_mic] <= sample_data;
       end
     end
   end
 
-  // writes in microphone order, hop count
+  // an entry's data is read only while its flag is set, which a later sample sets
+  for (genvar m = 0; m < 8; m++) begin : g_pending
+    clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(sample_valid && sample_mic == 3'(m)),
+      .test_enable(scan_en),
+      .gclk(pending_clk[m])
+    );
+
+    logic [15:0] pending_data;
+
+    always_ff @(posedge pending_clk[m] or negedge rst_n) begin
+      if (!rst_n) begin
+        pending_data <= '0;
+      end else begin
+        pending_data <= sample_data;
+      end
+    end
+
+    assign pending_data_q[m] = pending_data;
+  end
+
+  // writes in microphone order
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_mic_q <= '0;
       sample_q <= '0;
       hop_end <= 1'b0;
-      hop_count <= '0;
     end else if (!active) begin
       next_mic_q <= '0;
       sample_q <= '0;
       hop_end <= 1'b0;
-      hop_count <= '0;
     end else begin
       hop_end <= write_go && next_mic_q == 3'd7 && sample_q == 8'd255;
-      if (hop_end) begin
-        hop_count <= hop_count + 16'd1;
-      end
       if (write_go) begin
         next_mic_q <= next_mic_q + 3'd1;
         if (next_mic_q == 3'd7) begin
           sample_q <= sample_q + 8'd1;
         end
       end
+    end
+  end
+
+  clock_gate u_hop_count_gate (
+    .clk(clk),
+    .enable(hop_end || clear),
+    .test_enable(scan_en),
+    .gclk(hop_count_clk)
+  );
+
+  always_ff @(posedge hop_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hop_count <= '0;
+    end else if (!active) begin
+      hop_count <= '0;
+    end else begin
+      hop_count <= hop_count + 16'd1;
     end
   end
 
@@ -288,13 +339,11 @@ module sample_store (
     if (!rst_n) begin
       stage_write <= 1'b0;
       stage_row <= '0;
-      stage_data <= '0;
       hop_start <= 1'b0;
       hop_half <= 1'b0;
     end else if (!active) begin
       stage_write <= 1'b0;
       stage_row <= '0;
-      stage_data <= '0;
       hop_start <= 1'b0;
       hop_half <= 1'b0;
     end else begin
@@ -305,15 +354,51 @@ module sample_store (
       end
       if (stage3_q) begin
         stage_row <= {base_q[0], 3'd0, stage_t3_q};
-        // fixed offsets for the two halves, since the mutation check read a variable offset here as microphone 0 alone
-        for (int k = 0; k < 4; k++) begin
-          if (stage_odd3_q) begin
-            stage_data[32 * k + 16 +: 16] <= sh_rdata[k][16 * stage_t3_q[1:0] +: 16];
-          end else begin
-            stage_data[32 * k +: 16] <= sh_rdata[k][16 * stage_t3_q[1:0] +: 16];
-          end
-        end
       end
+    end
+  end
+
+  // staged halves, even microphones then odd ones
+  // every row is written only after both of its halves have loaded, so neither half needs a clear
+  clock_gate u_stage_even_gate (
+    .clk(clk),
+    .enable(stage3_q && !stage_odd3_q),
+    .test_enable(scan_en),
+    .gclk(stage_even_clk)
+  );
+
+  clock_gate u_stage_odd_gate (
+    .clk(clk),
+    .enable(stage3_q && stage_odd3_q),
+    .test_enable(scan_en),
+    .gclk(stage_odd_clk)
+  );
+
+  always_ff @(posedge stage_even_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_even_q <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        stage_even_q[16 * k +: 16] <= sh_rdata[k][16 * stage_t3_q[1:0] +: 16];
+      end
+    end
+  end
+
+  always_ff @(posedge stage_odd_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_odd_q <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        stage_odd_q[16 * k +: 16] <= sh_rdata[k][16 * stage_t3_q[1:0] +: 16];
+      end
+    end
+  end
+
+  // fields in microphone order
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      stage_data[32 * k +: 16] = stage_even_q[16 * k +: 16];
+      stage_data[32 * k + 16 +: 16] = stage_odd_q[16 * k +: 16];
     end
   end
 

@@ -292,6 +292,7 @@ module ssl_core #(
   sample_store u_samples (
     .clk(clk_in),
     .rst_n(core_rst_n),
+    .scan_en(scan_enable),
     .capture_run(capture_run),
     .bist_active(bist_active),
     .init_busy(init_busy),
