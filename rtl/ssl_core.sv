@@ -409,6 +409,7 @@ module ssl_core #(
   vad u_vad (
     .clk(clk_in),
     .rst_n(core_rst_n),
+    .scan_en(scan_enable),
     .bist_active(bist_active),
     .hop_start(hop_start),
     .polar_valid(polar_valid),

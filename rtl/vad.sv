@@ -1,6 +1,7 @@
 module vad (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         bist_active,
   input  wire         hop_start,
   input  wire         polar_valid,
@@ -23,24 +24,43 @@ module vad (
   logic [6:0] peak_sum_q;
   logic [15:0] spread_q;
 
+  logic sums_clk;
+
   wire last_item = polar_valid && item_count_q == 12'd2047;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // item count and energy, clocked only for the hop's items
+  // every hop's items follow its hop_start, so the count and sum need no clear for BIST
+  clock_gate u_sums_gate (
+    .clk(clk),
+    .enable(polar_valid || hop_start),
+    .test_enable(scan_en),
+    .gclk(sums_clk)
+  );
+
+  always_ff @(posedge sums_clk or negedge rst_n) begin
     if (!rst_n) begin
       item_count_q <= '0;
       energy_q <= '0;
+    end else if (hop_start) begin
+      item_count_q <= '0;
+      energy_q <= '0;
+    end else begin
+      item_count_q <= item_count_q + 12'd1;
+      energy_q <= energy_q + 15'(polar_class);
+    end
+  end
+
+  // maxima
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int m = 0; m < 8; m++) begin
         peak_q[m] <= '0;
       end
     end else if (bist_active || hop_start) begin
-      item_count_q <= '0;
-      energy_q <= '0;
       for (int m = 0; m < 8; m++) begin
         peak_q[m] <= '0;
       end
     end else if (polar_valid) begin
-      item_count_q <= item_count_q + 12'd1;
-      energy_q <= energy_q + 15'(polar_class);
       if (polar_class > peak_q[polar_mic]) begin
         peak_q[polar_mic] <= polar_class;
       end
