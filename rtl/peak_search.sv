@@ -1,6 +1,7 @@
 module peak_search (
   input  wire                clk,
   input  wire                rst_n,
+  input  wire                scan_en,
   input  wire                capture_run,
   input  wire                bist_active,
 
@@ -21,8 +22,9 @@ module peak_search (
   logic [15:0]       candidate_height;
   logic [7:0]        best_lag_q;
   logic [15:0]       best_height_q;
-  logic [28*8-1:0]   pair_lag_q;
-  logic [28*16-1:0]  pair_height_q;
+  wire  [28*8-1:0]   pair_lag_q;
+  wire  [28*16-1:0]  pair_height_q;
+  logic [27:0]       pair_clk;
   logic              finish_q;
 
   assign stop = bist_active | ~capture_run;
@@ -42,19 +44,32 @@ module peak_search (
     end
   end
 
-  // pair results of this search
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pair_lag_q <= '0;
-      pair_height_q <= '0;
-    end else begin
-      for (int pair = 0; pair < 28; pair++) begin
-        if (fold_valid && fold_lag == 8'd255 && fold_pair == 5'(pair)) begin
-          pair_lag_q[pair*8 +: 8] <= candidate_lag;
-          pair_height_q[pair*16 +: 16] <= candidate_height;
-        end
+  // pair results of this search, a clock gate each, opened by the pair's last lag
+  wire pair_end = fold_valid && fold_lag == 8'd255;
+
+  for (genvar pair = 0; pair < 28; pair++) begin : g_pair
+    logic [7:0]  lag;
+    logic [15:0] height;
+
+    clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(pair_end && fold_pair == 5'(pair)),
+      .test_enable(scan_en),
+      .gclk(pair_clk[pair])
+    );
+
+    always_ff @(posedge pair_clk[pair] or negedge rst_n) begin
+      if (!rst_n) begin
+        lag <= '0;
+        height <= '0;
+      end else begin
+        lag <= candidate_lag;
+        height <= candidate_height;
       end
     end
+
+    assign pair_lag_q[pair*8 +: 8] = lag;
+    assign pair_height_q[pair*16 +: 16] = height;
   end
 
   // results change only when the whole search is done, and survive a stop

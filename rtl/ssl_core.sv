@@ -528,6 +528,7 @@ module ssl_core #(
   peak_search u_peak (
     .clk(clk_in),
     .rst_n(core_rst_n),
+    .scan_en(scan_enable),
     .capture_run(capture_run),
     .bist_active(bist_active),
     .fold_valid(fold_valid),
