@@ -414,7 +414,7 @@ The PDM and TDM units run on clk_in and get the divided clocks' phases as one-cy
 
 Clock gates (the kit's latch gate with a test enable, behind clock_gate) stop the FFT engine, the CORDIC, the lanes and the BIST controller while they are idle. Their test enable is scan_en gated by test mode (scan_enable_gate), the same net that drives the scan enable of every scan flip-flop, so that scan_en has no effect outside test mode.
 
-Register banks that load seldom have gates of their own, listed below with the share of cycles in which each opens in the bench's run test=workload. A bank gate's enable is the bank's whole load condition, its clear included, and the bank has no hold multiplexer behind it, so that a gate stuck open changes what the bank holds and is seen at the pins (design review P4 and P5). Every enable comes from registers through at most a few gates. The latch of the gate closes at the rising edge of clk_in, so the enable has the whole cycle.
+Register banks that load seldom have gates of their own, 55 in all, listed below with the share of cycles in which each opens in the bench's run test=workload. They hold 2,093 of the 8,070 flip-flops and keep about 2,000 clock-pin toggles a cycle off the clock tree on that run, a quarter of all flip-flops' toggles. A bank gate's enable is the bank's whole load condition, its clear included, and the bank has no hold multiplexer behind it, so that a gate stuck open changes what the bank holds and is seen at the pins (design review P4 and P5). Every enable comes from registers through at most a few gates. The latch of the gate closes at the rising edge of clk_in, so the enable has the whole cycle.
 
 Where a bank was cleared in every cycle with capture_run low or BIST active, the unit now clears it once, in the first such cycle, with a pulse (clear) from a register that holds the previous cycle's state (active_q). The bank then stays unclocked and zero until capture restarts, as before. Two banks lose a clear that no later read could see: the staged halves, which are both loaded before their row is written, and the detector's item count and energy, which every hop's hop_start clears before its first item.
 
@@ -450,7 +450,7 @@ Where a bank was cleared in every cycle with capture_run low or BIST active, the
      - staged row, even or odd microphones
      - 2 x 64
      - stage3_q and not stage_odd3_q (stage_odd3_q)
-     - 0.005%
+     - 0.003%
    * - u_samples.u_hop_count_gate
      - hop_count
      - 16
@@ -470,7 +470,7 @@ Where a bank was cleared in every cycle with capture_run low or BIST active, the
      - item count and energy
      - 27
      - polar_valid or hop_start
-     - 0.30%
+     - 0.22%
    * - u_peak.g_pair[p].u_clock_gate
      - running result of pair p
      - 28 x 24
