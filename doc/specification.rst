@@ -414,7 +414,7 @@ The PDM and TDM units run on clk_in and get the divided clocks' phases as one-cy
 
 Clock gates (the kit's latch gate with a test enable, behind clock_gate) stop the FFT engine, the CORDIC, the lanes and the BIST controller while they are idle. Their test enable is scan_en gated by test mode (scan_enable_gate), the same net that drives the scan enable of every scan flip-flop, so that scan_en has no effect outside test mode.
 
-Register banks that load seldom have gates of their own, 55 in all, listed below with the share of cycles in which each opens in the bench's run test=workload. They hold 2,093 of the 8,070 flip-flops and keep about 2,000 clock-pin toggles a cycle off the clock tree on that run, a quarter of all flip-flops' toggles. A bank gate's enable is the bank's whole load condition, its clear included, and the bank has no hold multiplexer behind it, so that a gate stuck open changes what the bank holds and is seen at the pins (design review P4 and P5). Every enable comes from registers through at most a few gates. The latch of the gate closes at the rising edge of clk_in, so the enable has the whole cycle.
+Register banks that load seldom have gates of their own, 53 in all, listed below with the share of cycles in which each opens in the bench's run test=workload. They hold 2,061 of the 8,070 flip-flops and keep about 1,970 clock-pin toggles a cycle off the clock tree on that run, about a quarter of all flip-flops' toggles. A bank gate's enable is the bank's whole load condition, its clear included, and the bank has no hold multiplexer behind it, so that a gate stuck open changes what the bank holds and is seen at the pins (design review P4 and P5). Every enable comes from registers through at most a few gates. The latch of the gate closes at the rising edge of clk_in, so the enable has the whole cycle.
 
 Where a bank was cleared in every cycle with capture_run low or BIST active, the unit now clears it once, in the first such cycle, with a pulse (clear) from a register that holds the previous cycle's state (active_q). The bank then stays unclocked and zero until capture restarts, as before. Two banks lose a clear that no later read could see: the staged halves, which are both loaded before their row is written, and the detector's item count and energy, which every hop's hop_start clears before its first item.
 
@@ -441,9 +441,9 @@ Where a bank was cleared in every cycle with capture_run low or BIST active, the
      - 152
      - comb3_q or clear
      - 0.62%
-   * - u_samples.g_pending[m].u_clock_gate
+   * - u_samples.g_pending[m].u_clock_gate, m = 0 to 6
      - sample buffer entry of microphone m
-     - 8 x 16
+     - 7 x 16
      - sample_valid and sample_mic = m
      - 0.039%
    * - u_samples.u_stage_even_gate, u_stage_odd_gate
@@ -456,9 +456,9 @@ Where a bank was cleared in every cycle with capture_run low or BIST active, the
      - 16
      - hop_end or clear
      - one cycle a hop
-   * - u_tdm.g_latest[m].u_clock_gate
+   * - u_tdm.g_latest[m].u_clock_gate, m = 0 to 6
      - latest sample of microphone m
-     - 8 x 16
+     - 7 x 16
      - sample_valid and sample_mic = m, or clear
      - 0.039%
    * - u_tdm.u_frame_gate
@@ -477,7 +477,7 @@ Where a bank was cleared in every cycle with capture_run low or BIST active, the
      - fold_valid and fold_lag = 255 and fold_pair = p
      - one cycle a search
 
-Other banks stay on the ungated tree because a gate stuck open there would not be seen at the pins: the reported peaks in peak_search and the results in the register block equal their source whenever the host can read them, and the FIR's operand, product, accumulator and output registers, like the sample store's SH write data, are only read in the cycle after they load. The frame register's gate leaves TDM_EN out. With TDM_EN clear nothing is sent, and the register loads a whole new frame before the output resumes, so a gate on TDM_EN would save nothing on the workload run, where TDM is on, and a fault in it could not be seen at the pins. The PDM capture flops (eight, loaded once in 40 cycles) are too few to pay for a gate.
+Other banks stay on the ungated tree because a gate stuck open there would not be seen at the pins: the reported peaks in peak_search and the results in the register block equal their source whenever the host can read them, and the FIR's operand, product, accumulator and output registers, like the sample store's SH write data, are only read in the cycle after they load. Microphone 7's sample buffer entry and latest sample keep their load enables, because microphone 7 is the last of every burst of samples, so a gate that opened for every sample would leave them holding the right value. The frame register's gate leaves TDM_EN out. With TDM_EN clear nothing is sent, and the register loads a whole new frame before the output resumes, so a gate on TDM_EN would save nothing on the workload run, where TDM is on, and a fault in it could not be seen at the pins. The PDM capture flops (eight, loaded once in 40 cycles) are too few to pay for a gate.
 
 Test
 ----

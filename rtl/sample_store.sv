@@ -91,7 +91,8 @@ module sample_store (
   logic [1:0]  window_field3_q;
 
   logic        active_q;
-  logic [7:0]  pending_clk;
+  logic [6:0]  pending_clk;
+  logic [15:0] last_pending_q;
   logic        hop_count_clk;
   logic        stage_even_clk;
   logic        stage_odd_clk;
@@ -147,7 +148,7 @@ module sample_store (
   end
 
   // an entry's data is read only while its flag is set, which a later sample sets
-  for (genvar m = 0; m < 8; m++) begin : g_pending
+  for (genvar m = 0; m < 7; m++) begin : g_pending
     clock_gate u_clock_gate (
       .clk(clk),
       .enable(sample_valid && sample_mic == 3'(m)),
@@ -167,6 +168,18 @@ module sample_store (
 
     assign pending_data_q[m] = pending_data;
   end
+
+  // microphone 7 is the last of every burst, so a gate of its own that opened for every sample would still hold
+  // the right value; it keeps its load enable on the ungated clock
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_pending_q <= '0;
+    end else if (sample_valid && sample_mic == 3'd7) begin
+      last_pending_q <= sample_data;
+    end
+  end
+
+  assign pending_data_q[7] = last_pending_q;
 
   // writes in microphone order
   always_ff @(posedge clk or negedge rst_n) begin

@@ -19,7 +19,8 @@ module tdm_tx (
   logic [7:0]       bit_q;
   logic             frame_end_q;
   logic             active_q;
-  logic [7:0]       latest_clk;
+  logic [6:0]       latest_clk;
+  logic [15:0]      last_latest_q;
   logic             frame_clk;
 
   wire active = capture_run && !bist_active;
@@ -35,8 +36,8 @@ module tdm_tx (
     end
   end
 
-  // latest sample of each microphone, a clock gate each
-  for (genvar m = 0; m < 8; m++) begin : g_latest
+  // latest sample of microphones 0 to 6, a clock gate each
+  for (genvar m = 0; m < 7; m++) begin : g_latest
     clock_gate u_clock_gate (
       .clk(clk),
       .enable((sample_valid && sample_mic == 3'(m)) || clear),
@@ -58,6 +59,20 @@ module tdm_tx (
 
     assign latest_q[m] = latest;
   end
+
+  // microphone 7 is the last of every burst, so a gate of its own that opened for every sample would still hold
+  // the right value; it keeps its load enable on the ungated clock
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_latest_q <= '0;
+    end else if (!active) begin
+      last_latest_q <= '0;
+    end else if (sample_valid && sample_mic == 3'd7) begin
+      last_latest_q <= sample_data;
+    end
+  end
+
+  assign latest_q[7] = last_latest_q;
 
   // bit counter
   always_ff @(posedge clk or negedge rst_n) begin

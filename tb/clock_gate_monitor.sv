@@ -3,7 +3,7 @@
 // bank gates added for power, counted across the monitors bound to them
 package clock_gate_census;
 
-  localparam int BANK_GATES = 55;
+  localparam int BANK_GATES = 53;
 
   int banks_found = 0;
 
