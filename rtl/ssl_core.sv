@@ -259,6 +259,7 @@ module ssl_core #(
   cic_decim u_cic (
     .clk(clk_in),
     .rst_n(core_rst_n),
+    .scan_en(scan_enable),
     .capture_run(capture_run),
     .bist_active(bist_active),
     .pdm_bits(pdm_bits),
@@ -292,6 +293,7 @@ module ssl_core #(
   sample_store u_samples (
     .clk(clk_in),
     .rst_n(core_rst_n),
+    .scan_en(scan_enable),
     .capture_run(capture_run),
     .bist_active(bist_active),
     .init_busy(init_busy),
@@ -345,6 +347,7 @@ module ssl_core #(
   tdm_tx u_tdm (
     .clk(clk_in),
     .rst_n(core_rst_n),
+    .scan_en(scan_enable),
     .capture_run(capture_run),
     .bist_active(bist_active),
     .tdm_en(tdm_en),
@@ -407,6 +410,7 @@ module ssl_core #(
   vad u_vad (
     .clk(clk_in),
     .rst_n(core_rst_n),
+    .scan_en(scan_enable),
     .bist_active(bist_active),
     .hop_start(hop_start),
     .polar_valid(polar_valid),
@@ -525,6 +529,7 @@ module ssl_core #(
   peak_search u_peak (
     .clk(clk_in),
     .rst_n(core_rst_n),
+    .scan_en(scan_enable),
     .capture_run(capture_run),
     .bist_active(bist_active),
     .fold_valid(fold_valid),
