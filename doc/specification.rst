@@ -627,5 +627,9 @@ Changes after the freeze, each with its reason:
      - the sign-off's mutation check read the variable offset as microphone 0 alone and failed the bench case loud on the unmutated RTL
    * - release 1.1: IRQ_VOICE and VOICE_DONE in the register block (see Interrupt), as a functional ECO on the routed release 1.0.1 database
      - the head unit wakes its processor on every interrupt, and a host that needs only talker positions wants one only for hops in which the detector fired
+   * - release 2.0: phase-row reuse in corr_engine and corr_lane with SLOTS = 4, one bin row read a round of four cycles for four lag groups, per-slot lag phase and sums behind their own clock gates (see Correlation)
+     - the power breakdown of release 1.1 on the workload run: PH0 and PH1, read in every cycle of a search, drew 8.36 mW of the core's 51.94 mW, and the bin row's registers another 1.73 mW
+   * - release 2.0: clock gates on register banks that load seldom, in the CIC, sample store, TDM, detector and peak search (see Clocks and resets)
+     - the same breakdown: flip-flops on the ungated clk_in tree drew 27.42 mW, 53% of the core's power, most of them holding their value, and the clock tree another 11.91 mW
 
 The release 1.1 change is kept as a patch that the ECO applies to a copy of the sources, and the frozen sources still rebuild release 1.0.1. The outline stays at the frozen size. The synthesized cell area grew from 704,242 um2 to 710,721 um2, and the routed layout fills 52.0% of the L.
