@@ -37,7 +37,7 @@ Structure
      - ssl_model.py
      - the registers and the TDM output of the interface document
    * - Interrupt (release 1.1)
-     - ssl_model.py, in the copy that eco/model.patch makes
+     - ssl_model.py
      - HOP_DONE, VOICE_DONE and irq, one step a clk_in cycle, from reports, host clears and CTRL writes
    * - sigma_delta, talker_signals, tone_signals, silence_signals
      - pdm.py
@@ -49,7 +49,7 @@ Structure
      - test_model.py
      - self-checks
 
-Release 1.1 keeps its model changes in eco/model.patch, which the ECO applies to a copy of model/ together with the RTL patch. There register_view reads STATUS with VOICE_DONE beside HOP_DONE, and cases.py adds the voice case (the workload's signal with VAD_ENERGY_TH at 0xFFFF, so that only VAD_FORCE fires the detector), which writes hops_voice.hex.
+Release 1.1 added the interrupt flags to the model. register_view reads STATUS with VOICE_DONE beside HOP_DONE, and cases.py adds the voice case (the workload's signal with VAD_ENERGY_TH at 0xFFFF, so that only VAD_FORCE fires the detector), which writes hops_voice.hex.
 
 hop_window returns x[w0 + t] with zeros before capture start. SampleStore keeps the four SH macros and the staging rows word by word, and a self-check shows that its window equals hop_window when 20 newer samples have overwritten the oldest ones before the read. The CIC wraps running sums, which equals wrapping after every frame because wrap_17 is arithmetic modulo 2^17. fft512 and real_split work on all butterflies of a stage at once with int64, and correlate evaluates the 28 pairs, 256 bins and 256 lags in one array, so that a hop takes about a tenth of a second.
 

@@ -632,4 +632,4 @@ Changes after the freeze, each with its reason:
    * - release 2.0: clock gates on register banks that load seldom, in the CIC, sample store, TDM, detector and peak search (see Clocks and resets)
      - the same breakdown: flip-flops on the ungated clk_in tree drew 27.42 mW, 53% of the core's power, most of them holding their value, and the clock tree another 11.91 mW
 
-The release 1.1 change is kept as a patch that the ECO applies to a copy of the sources, and the frozen sources still rebuild release 1.0.1. The outline stays at the frozen size. The synthesized cell area grew from 704,242 um2 to 710,721 um2, and the routed layout fills 52.0% of the L.
+Release 1.1 was built as a functional ECO on the routed release 1.0.1 database, and release 2.0 merges its change into the sources. The outline stays at the frozen size. The synthesized cell area grew from 704,242 um2 to 710,721 um2, and the routed layout fills 52.0% of the L.
