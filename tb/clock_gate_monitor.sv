@@ -3,7 +3,7 @@
 // bank gates added for power, counted across the monitors bound to them
 package clock_gate_census;
 
-  localparam int BANK_GATES = 53;
+  localparam int BANK_GATES = 62;
 
   int banks_found = 0;
 
@@ -89,6 +89,8 @@ module clock_gate_monitor (
     else if (contains(path, "u_vad.u_sums_gate"))
       window = TRANSFORM;
     else if (contains(path, "u_peak.g_pair"))
+      window = SEARCH;
+    else if (contains(path, "u_corr.u_row_clock_gate") || contains(path, "u_corr.g_slot"))
       window = SEARCH;
     if (unit < GATES)
       gates_found[unit] = 1'b1;

@@ -138,7 +138,7 @@ module tb_corr #(
   );
 
   peak_search u_peak_search (
-    .clk(clk), .rst_n(rst_n), .capture_run(capture_run), .bist_active(bist_active),
+    .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .capture_run(capture_run), .bist_active(bist_active),
     .fold_valid(fold_valid), .fold_pair(fold_pair), .fold_lag(fold_lag),
     .fold_value(fold_value), .fold_last(fold_last),
     .search_done(search_done), .peak_lag(peak_lag), .peak_height(peak_height)
