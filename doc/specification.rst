@@ -441,6 +441,54 @@ Each group runs the three passes below in turn. The solid pass writes the two bi
 
 The macros are tested in seven groups of at most two 512x64 macros, so that the SRAM power stays within the search's, for which the grid is sized (design review R7). From the kit's Liberty access energies, two 512x64 macros accessed every cycle draw about 18 mW, against about 17 mW for the two phase macros read every cycle during the search; all 13 at once would draw about 108 mW. The masked-write pass accesses one word a cycle like the marches, so the grouping holds for all three passes. At 24 accesses a word the groups take 5 x 12,288 + 6,144 + 1,536 = 69,120 cycles, plus about 80 cycles to start, change groups and release the macros, about 0.56 ms. The init sequence's 512 cycles follow before capture restarts.
 
+Each macro of a running group takes one access a cycle, 12 writes and 12 reads a word, so it draws the mean of its write and read energy on the clock pin at 122.88 MHz. The table gives each group's SRAM power from the typical Liberty. The data and mask pins add the same small share to each of the five 512x64 groups and are left out.
+
+.. list-table:: SRAM power of the memory BIST groups, typical corner
+   :header-rows: 1
+
+   * - Group
+     - Macros
+     - Cycles
+     - Write and read energy a macro
+     - SRAM power
+   * - 0
+     - SH0, SH1
+     - 12,288
+     - 80.02 and 68.90 pJ
+     - 18.30 mW
+   * - 1
+     - SH2, SH3
+     - 12,288
+     - 80.02 and 68.90 pJ
+     - 18.30 mW
+   * - 2
+     - PH0, PH1
+     - 12,288
+     - 80.02 and 68.90 pJ
+     - 18.30 mW
+   * - 3
+     - PL0, PL1
+     - 12,288
+     - 80.02 and 68.90 pJ
+     - 18.30 mW
+   * - 4
+     - PL2, PL3
+     - 12,288
+     - 80.02 and 68.90 pJ
+     - 18.30 mW
+   * - 5
+     - FFT0, FFT1
+     - 6,144
+     - 48.44 and 37.82 pJ
+     - 10.60 mW
+   * - 6
+     - FIRH
+     - 1,536
+     - 50.50 and 39.05 pJ
+     - 5.50 mW
+
+Groups 0 to 4 draw the same power, so the supply checks take group 2 by its place in the grid. PH0 and PH1 stand end to end under the notch's lower edge, PH1 beneath the notch and PH0 ending beside its inside corner, so both macros load the strip of the grid that the north and east pads reach only around the corner. Of the other groups only SH3 stands beside the notch, and its partner SH2 lies in the north-west corner between the west and north supply pads. SH0, SH1 and the four plane macros lie near the west, south or east pads.
+
 Floorplan, power grid and clock tree
 ------------------------------------
 
