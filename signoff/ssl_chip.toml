@@ -91,3 +91,22 @@ needs = ["build/pnr/6_final.def", "build/search_power/instances.tsv", "build/sea
 command = "make current_density_grid"
 says = "current_density: FAIL"
 release = true
+
+# the same at four times the power of the memory bist window
+[[fault]]
+name = "bist_load_ir"
+build = "python3 tests/cases/faults/heavier_load.py build/bist_power/instances.tsv 4 && make grid_solve GRID_DIR=build/bist_power/ir GRID_INSTANCES=build/bist_power/instances.tsv"
+needs = ["build/pnr/6_final.def", "build/bist_power/instances.tsv", "build/bist_power/ir/VDD.voltage.csv",
+         "build/bist_power/ir/VSS.voltage.csv"]
+command = "make ir_grid GRID_DIR=build/bist_power/ir GRID_INSTANCES=build/bist_power/instances.tsv"
+says = "ir_scaled: FAIL VDD"
+release = true
+
+[[fault]]
+name = "bist_load_current_density"
+build = "python3 tests/cases/faults/heavier_load.py build/bist_power/instances.tsv 4 && make grid_solve GRID_DIR=build/bist_power/ir GRID_INSTANCES=build/bist_power/instances.tsv"
+needs = ["build/pnr/6_final.def", "build/bist_power/instances.tsv", "build/bist_power/ir/VDD.current.csv",
+         "build/bist_power/ir/VSS.current.csv"]
+command = "make current_density_grid GRID_DIR=build/bist_power/ir"
+says = "current_density: FAIL"
+release = true
