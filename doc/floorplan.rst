@@ -226,6 +226,46 @@ The core draws 104 mA over 5.02 mm2, 21 mA/mm2 on average. A core strap collects
 
 The project's static drop and current-density checks take their load from the search, the busiest step of a hop, since the whole workload run averages it with the quieter steps (the whole run's core power was 52 mW in sign-off, the search's about 65 mW, with the phase macros read every cycle). The routed netlist runs the bench's workload, and its activity is recorded only over 10,240 cycles (four TDM frames) starting 266,240 cycles after the second hop's end. That hop's search keeps the lane clock enabled from 46,177 to 504,936 cycles after the hop's end, so the window lies inside it, with decimation and TDM running. The run reads the lane clock gate's enable in every cycle of the window and fails if it falls. The window's power is computed at the typical corner on the extracted layout, and each core instance's power is applied to VDD and VSS, which are fed at the supply pads' connection points. The pads draw from their own supplies and are left out. The feed points, which the sign-off's ir check reads too, are generated from the routed DEF and the pads' LEF (make power_sources): for each of the 12 core supply pads, every end of its connection wires that lies on one of the pad's own supply pin shapes of the same layer. A VDD pad is fed on its TopMetal2 pin; a VSS pad on its TopMetal1 pin, so that on the west and east edges the TopVia2 via and the TopMetal1 stub between the TopMetal2 wire and the pin are inside the solve. The current density table lists each pad connection's wires, stubs, vias and pin. Because the static solve is linear in the load, the drops and currents are multiplied by 1.25 and held to 2% of 1.2 V and to 60% of the technology view's DC limit (make ir_search and make current_density_search).
 
+Memory BIST loads the grid in another pattern. Each group accesses its two macros every cycle, and the controller's pattern bits reach the BIST data pins of all 13 macros. The specification's group table gives five groups of two 512x64 macros at 18.3 mW of SRAM power each, so the group is chosen by where its macros load the grid. The grid was solved with the power table of a window inside group 2 and again with the two active macros' power moved onto each other group's pair in turn. Static drop is the nearer of the two limits (about 37% of it, against about 30% for current density), so the checks take the group with the highest drop on either rail, group 0. Group 3 follows it within 0.03 points and gives the highest VSS drop and current density. In every solve the worst VDD drop lies in the rows beside SH0's pin edge, not near the notch.
+
+.. list-table:: Static solves with each group's macros active, at 1.25 x a 75.9 mW core load
+   :header-rows: 1
+
+   * - Group
+     - Macros
+     - VDD drop
+     - VSS drop
+     - Worst current density
+   * - 0
+     - SH0, SH1
+     - 0.751%
+     - 0.526%
+     - 16.68%
+   * - 1
+     - SH2, SH3
+     - 0.673%
+     - 0.504%
+     - 16.55%
+   * - 2
+     - PH0, PH1
+     - 0.697%
+     - 0.539%
+     - 16.95%
+   * - 3
+     - PL0, PL1
+     - 0.730%
+     - 0.594%
+     - 17.96%
+   * - 4
+     - PL2, PL3
+     - 0.681%
+     - 0.532%
+     - 17.12%
+
+The routed netlist starts memory BIST on every macro through the JTAG pins and is polled as a tester would poll it. Its activity is recorded over 10,240 cycles starting 1,024 cycles after the first BIST access, while group 0 runs from cycle 0 to 12,287. The run checks in every cycle of the window that SH0 and SH1 both take a BIST access, that no other macro takes an access of either kind and that the PDM clocks are stopped, and it fails otherwise. A second run with the window 4,096 cycles later, past the group's end, must fail that proof. The window's power is computed at the typical corner with the mbist mode's constraints, and the grid is solved and judged as for the search (make ir_bist and make current_density_bist, output in build/bist_power). BIST_GROUP and BIST_OFFSET in checks/Makefile.power place the window, and make bist_groups prints every group's cycles.
+
+Note that the BIST window can draw more than the search even where the phase macros are read every cycle. On the routed layout of the merged release 1.1 sources the window drew 75.8 mW in the core against 66.0 mW for the search window. SH0 and SH1 took 16.9 mW, and by the typical Liberty the broadcast pattern bits on the BIST data pins of the eleven idle macros took another 12.0 mW. The rest of the core draws about the same in both windows, because the ungated flip-flops and the clock tree keep running while the datapath is stopped.
+
 Checks
 ------
 

@@ -487,7 +487,7 @@ Each macro of a running group takes one access a cycle, 12 writes and 12 reads a
      - 50.50 and 39.05 pJ
      - 5.50 mW
 
-Groups 0 to 4 draw the same power, so the supply checks take group 2 by its place in the grid. PH0 and PH1 stand end to end under the notch's lower edge, PH1 beneath the notch and PH0 ending beside its inside corner, so both macros load the strip of the grid that the north and east pads reach only around the corner. Of the other groups only SH3 stands beside the notch, and its partner SH2 lies in the north-west corner between the west and north supply pads. SH0, SH1 and the four plane macros lie near the west, south or east pads.
+Groups 0 to 4 draw the same power, so the supply checks take the group whose macros load the grid where it is weakest. The floorplan document (section Current density) finds it from static solves of the grid with each group's macros active.
 
 Floorplan, power grid and clock tree
 ------------------------------------
