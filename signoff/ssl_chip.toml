@@ -92,10 +92,11 @@ command = "make current_density_grid"
 says = "current_density: FAIL"
 release = true
 
-# the same at four times the power of the memory bist window
+# the same at six times the power of the memory bist window, because at four times it current density reached only
+# 63% (VDD) and 67% (VSS) of the limit, too near it to stay caught on a layout that draws a little less
 [[fault]]
 name = "bist_load_ir"
-build = "python3 tests/cases/faults/heavier_load.py build/bist_power/instances.tsv 4 && make grid_solve GRID_DIR=build/bist_power/ir GRID_INSTANCES=build/bist_power/instances.tsv"
+build = "python3 tests/cases/faults/heavier_load.py build/bist_power/instances.tsv 6 && make grid_solve GRID_DIR=build/bist_power/ir GRID_INSTANCES=build/bist_power/instances.tsv"
 needs = ["build/pnr/6_final.def", "build/bist_power/instances.tsv", "build/bist_power/ir/VDD.voltage.csv",
          "build/bist_power/ir/VSS.voltage.csv"]
 command = "make ir_grid GRID_DIR=build/bist_power/ir GRID_INSTANCES=build/bist_power/instances.tsv"
@@ -104,7 +105,7 @@ release = true
 
 [[fault]]
 name = "bist_load_current_density"
-build = "python3 tests/cases/faults/heavier_load.py build/bist_power/instances.tsv 4 && make grid_solve GRID_DIR=build/bist_power/ir GRID_INSTANCES=build/bist_power/instances.tsv"
+build = "python3 tests/cases/faults/heavier_load.py build/bist_power/instances.tsv 6 && make grid_solve GRID_DIR=build/bist_power/ir GRID_INSTANCES=build/bist_power/instances.tsv"
 needs = ["build/pnr/6_final.def", "build/bist_power/instances.tsv", "build/bist_power/ir/VDD.current.csv",
          "build/bist_power/ir/VSS.current.csv"]
 command = "make current_density_grid GRID_DIR=build/bist_power/ir"
