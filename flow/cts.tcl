@@ -54,24 +54,46 @@ proc clock_sinks {net} {
   return $sinks
 }
 
+proc sink_centroid {sinks} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $sinks {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [microns [expr {$sum_x / [llength $sinks]}]] [microns [expr {$sum_y / [llength $sinks]}]]]
+}
+
+# clock gates beside their banks
+# each gate moves to the middle of the registers that it clocks, so that the free-running tree ends at the gate
+# and the gated tree below it stays local; the detailed placement after the trunk makes the places legal
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_cells [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [clock_sinks [[$inst findITerm GCLK] getNet]]
+  if {[llength $gated] == 0} {
+    continue
+  }
+  lassign [sink_centroid $gated] gate_x gate_y
+  set box [$inst getBBox]
+  set distance [expr {abs([microns [$box xMin]] - $gate_x) + abs([microns [$box yMin]] - $gate_y)}]
+  $inst setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  puts [format "cts: clock gate %s moved %.0f um to the middle of its %d registers at (%.1f, %.1f)" \
+    [$inst getName] $distance [llength $gated] $gate_x $gate_y]
+}
+
 # clock trunk
 # the clk_in pad drives one buffer near the middle of its sinks over a wide trunk, and the tree is built below it
 set clock_pad [find_pad clk_in]
 set pad_net [[$clock_pad findITerm p2c] getNet]
 set sinks [clock_sinks $pad_net]
-set sum_x 0.0
-set sum_y 0.0
-foreach inst $sinks {
-  set box [$inst getBBox]
-  set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-  set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-}
-set root_x [microns [expr {$sum_x / [llength $sinks]}]]
-set root_y [microns [expr {$sum_y / [llength $sinks]}]]
+lassign [sink_centroid $sinks] root_x root_y
 puts [format "cts: clk_in reaches %d sinks, centred at (%.1f, %.1f)" [llength $sinks] $root_x $root_y]
 
-set root_cell sg13g2_buf_16
-set root [insert_buffer -net [$pad_net getName] -buffer_cell $root_cell -location [list $root_x $root_y] \
+set root [insert_buffer -net [$pad_net getName] -buffer_cell $clock_root_cell -location [list $root_x $root_y] \
   -buffer_name clk_in_root -net_name clk_in_trunk]
 set root [$block findInst [get_full_name $root]]
 set trunk_net [[$root findITerm A] getNet]
@@ -85,7 +107,12 @@ puts [format "cts: root %s at (%.1f, %.1f), trunk %s from the pad" [$root getNam
 # clock trees
 # the fanout limit of 8 binds the clock nets as well, so the leaves drive 8 sinks at most. The tree nets get
 # no rules of their own, since repair after the tree stops on nets that carry one.
-clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none
+# the leaves aim at a slew near the registers' need, at the slow corner, and are driven by a small buffer,
+# since the leaf buffers are most of the tree's cells and a sharper edge than the registers need costs power
+# there. Trees of buffers up to sg13g2_buf_8 stay within the insertion delay; without it they do not.
+set_max_transition -clock_path $clock_leaf_slew [get_clocks clk_in]
+clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none -buf_list $clock_tree_cells \
+  -sink_clustering_buffer $clock_leaf_cell
 puts [format "cts: trees built after %d s" [expr {[clock seconds] - $stage_start}]]
 
 # trees for every clock

@@ -118,6 +118,13 @@ set notch_strap_width 10.0
 set macro_strap_width 2.0
 set macro_strap_pitch 40.0
 
+# clock tree
+set clock_gate_cells sg13g2_*lgcp_*
+set clock_root_cell sg13g2_buf_8
+set clock_tree_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_leaf_cell sg13g2_buf_2
+set clock_leaf_slew 0.15
+
 # shared by the stages and the check
 # the notch's lower-left corner relative to the core origin, on the site and row grid, leaving at least
 # the notch fraction of each side empty
