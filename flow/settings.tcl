@@ -121,7 +121,7 @@ set macro_strap_pitch 40.0
 # clock tree
 set clock_gate_cells sg13g2_*lgcp_*
 set clock_root_cell sg13g2_buf_8
-set clock_tree_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_tree_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_cell sg13g2_buf_2
 set clock_leaf_slew 0.15
 
