@@ -226,6 +226,67 @@ The core draws 104 mA over 5.02 mm2, 21 mA/mm2 on average. A core strap collects
 
 The project's static drop and current-density checks take their load from the search, the busiest step of a hop, since the whole workload run averages it with the quieter steps (the whole run's core power was 52 mW in sign-off, the search's about 65 mW, with the phase macros read every cycle). The routed netlist runs the bench's workload, and its activity is recorded only over 10,240 cycles (four TDM frames) starting 266,240 cycles after the second hop's end. That hop's search keeps the lane clock enabled from 46,177 to 504,936 cycles after the hop's end, so the window lies inside it, with decimation and TDM running. The run reads the lane clock gate's enable in every cycle of the window and fails if it falls. The window's power is computed at the typical corner on the extracted layout, and each core instance's power is applied to VDD and VSS, which are fed at the supply pads' connection points. The pads draw from their own supplies and are left out. The feed points, which the sign-off's ir check reads too, are generated from the routed DEF and the pads' LEF (make power_sources): for each of the 12 core supply pads, every end of its connection wires that lies on one of the pad's own supply pin shapes of the same layer. A VDD pad is fed on its TopMetal2 pin; a VSS pad on its TopMetal1 pin, so that on the west and east edges the TopVia2 via and the TopMetal1 stub between the TopMetal2 wire and the pin are inside the solve. The current density table lists each pad connection's wires, stubs, vias and pin. Because the static solve is linear in the load, the drops and currents are multiplied by 1.25 and held to 2% of 1.2 V and to 60% of the technology view's DC limit (make ir_search and make current_density_search).
 
+Clock tree
+----------
+
+clk_in reaches 8,029 clock pins: 7,930 registers and the 26 SRAM clock pins in functional mode, and the 73 SPI registers, which take it through a clock multiplexer in test mode. The branches to 2,051 of the registers pass one of the four clock gates (FFT, CORDIC, correlation lanes and memory BIST). The clk_in pad drives a root buffer (sg13g2_buf_8) at the centroid of the sinks over the trunk, a net with the rule clock_trunk (twice the least width and spacing) that the router keeps on Metal4 and Metal5. flow/cts.tcl builds the tree below the root, and spi_sck and jtag_tck get trees of their own. The tree cells and their sizes are set in flow/settings.tcl.
+
+The kit's fan-out limit of 8 binds the clock nets too, so each leaf buffer drives 8 sinks at most, and the leaves make up about 1,300 of the tree's 1,600 cells. Most of the tree's power is spent in the leaves and in the clock pins that they drive. The register clock pins alone (8,000 x 2.9 fF) take about 4.2 mW at 1.2 V and 122.88 MHz, whatever the tree. The leaves are therefore sg13g2_buf_2, and the slew that they aim at is raised to 0.15 ns at the slow corner by set_max_transition -clock_path, which the tree builder caps at 115.5 ps, from its own aim of 92.5 ps. The upper levels use sg13g2_buf_1 to sg13g2_buf_16, sized by load. The alternatives measured at the tree stage were:
+
+.. list-table:: Clock tree alternatives, tree stage, same placement
+   :header-rows: 1
+
+   * - Tree
+     - Clock power estimate
+     - Outcome
+   * - the builder's own choice (sg13g2_buf_4 leaves, slew aim 92.5 ps)
+     - 14.15 mW
+     - 1,413 cells, 21,838 um2
+   * - sg13g2_buf_2 leaves, cells up to sg13g2_buf_8
+     - 12.37 mW
+     - the branch to the CORDIC gate arrives 0.38 ns later than in the builder's own tree, and the routed skew at slow is 0.609 ns
+   * - sg13g2_buf_2 leaves, cells up to sg13g2_buf_4
+     - not estimated
+     - insertion delay of 3.96 to 4.61 ns at the tree stage
+   * - sg13g2_buf_1 leaves
+     - 13.8 mW with default activity, against 12.1 mW for sg13g2_buf_2 leaves
+     - 2,635 leaf buffers
+   * - sg13g2_buf_2 leaves, cells up to sg13g2_buf_16 (used)
+     - 12.33 mW
+     - routed skew of 0.503 ns at slow
+
+Each clock gate is moved to the centroid of the registers that it clocks before the tree is built, so that the free-running tree ends at the gate and the gated tree stays local. The present tree builder places the gates again at spots of its own (the CORDIC gate, whose 644 registers spread over 1.4 x 1.1 mm, ends near the middle of their bounding box), and trees built with and without the move came out the same. The move matters only with a tree builder that leaves gates where they stand.
+
+The power estimates are those of make place_power (see Stages) on the workload run. Both routed layouts come from the same placement:
+
+.. list-table:: Clock tree before and after, routed layout
+   :header-rows: 1
+
+   * - Figure
+     - Builder's own tree
+     - Tree for power
+   * - clk_in tree cells, area and levels
+     - 1,413 cells, 21,838 um2, 13 levels
+     - 1,608 cells, 17,576 um2, 11 levels
+   * - clk_in tree wire
+     - 200.6 mm
+     - 193.9 mm
+   * - insertion delay and skew at slow (make clock_insertion_slow)
+     - 2.864 ns, 0.581 ns
+     - 2.555 ns, 0.503 ns
+   * - insertion delay and skew at fast (make clock_insertion_fast)
+     - 1.260 ns, 0.307 ns
+     - 1.083 ns, 0.233 ns
+   * - clock power estimate, routed layout
+     - 14.28 mW
+     - 12.47 mW
+   * - clock power, sign-off
+     - 12.54 mW
+     - 10.81 mW
+   * - core power, sign-off
+     - 52.55 mW
+     - 50.67 mW
+
 Checks
 ------
 
@@ -255,3 +316,54 @@ Stages
 ------
 
 make floorplan and make pdn run the two stages into build/pnr/. Each saves its database and a DEF (1_floorplan and 2_pdn) with a log, starts from the database of the stage before, and is redone only when the sums of its inputs change: the netlist or the previous database, its scripts, the settings, the views and the router's version. make floorplan_check runs the check on FLOORPLAN_CHECK_DEF, the placed layout by default.
+
+make scan_swap, place, cts, route, eco and final run the later stages the same way (2_1_scan, 3_place, 4_cts, 5_route, 5_1_eco and 6_final), and make gds streams the final layout. The clock tree stage also repairs setup and hold with the built tree in every mode at the slow and fast corners, the route stage repairs again on the global routes before the detailed route, and the ECO stage repairs what is left on the extracted wires. Cells off the critical paths are not downsized for power. Combinational logic draws under 1 mW of the workload's core power, and a trial of repair_timing -recover_power after the tree gained 0.007 mW of it for 0.19 ns of setup slack and 4,700 um2 of cell area.
+
+Power estimate at placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+make place_power estimates a layout's power on the workload before it is routed, so that a change to placement or to the clock tree can be judged before routing. The bench's run test=workload runs on the placed netlist (build/pnr/3_place.v) in the simulator, with the cells' Liberty functions and scan_en held low by the bench, and the activity of the netlist's nets is recorded over the whole run (15.27 ms), as the sign-off power check records it on the routed netlist. OpenROAD then reads the layout at the typical corner, estimates parasitics from placement with the platform's wire values, reads the functional constraints (with ideal clocks at placement and propagated clocks once a tree stands) and reports power in the groups of report_power: clock, sequential, combinational, macro and pad. Core power is the sum of all groups but the pads.
+
+.. list-table:: make place_power
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - PLACE_POWER_STAGE
+     - 3_place
+     - the stage whose DEF is estimated, such as 4_cts for the layout with its clock tree
+   * - PLACE_POWER_NETLIST
+     - build/pnr/3_place.v
+     - the netlist that runs the workload; an earlier placed netlist lets one run judge several layouts
+   * - PLACE_POWER_DEF
+     - build/pnr/STAGE.def
+     - the layout, which may also be a routed one
+
+The results are build/place_power/STAGE/summary.txt (groups) and instances.tsv (each instance, with its group and its internal, switching and leakage power). Cells that the layout has and the simulated netlist lacks, such as the clock tree and later repair buffers, take their activity from their drivers. The target fails when fewer than 95% of the pins take their activity from the run or from a clock, or when the instance table does not add up to the report's groups. The simulation takes about 18 minutes to build and 23 minutes to run, and is redone only when the netlist or the bench changes, so that any number of trees and placements of one netlist can be estimated in about two minutes each.
+
+A placed layout has no clock tree, so its estimate has no tree power. The tree stage gives the first estimate comparable with sign-off. On the routed layout of the builder's own tree the estimate was checked against the sign-off power check of the same layout:
+
+.. list-table:: Estimate against sign-off, routed layout of the builder's own tree
+   :header-rows: 1
+
+   * - Group
+     - Estimate
+     - Sign-off
+   * - clock
+     - 14.28 mW
+     - 12.54 mW
+   * - sequential
+     - 29.29 mW
+     - 29.28 mW
+   * - combinational
+     - 0.89 mW
+     - 0.95 mW
+   * - macro
+     - 9.79 mW
+     - 9.78 mW
+   * - core
+     - 54.24 mW
+     - 52.55 mW
+
+The internal power of every group agrees within 0.1 mW, which shows that the placed netlist's activity is the routed netlist's. The gap of 1.7 mW (3.2%) lies in the switching power of the clock nets, whose placement estimate exceeds the extracted wires, so estimates of clock tree changes are pessimistic by about that much. The pads are not compared, since the sign-off check loads them with the board.

@@ -67,7 +67,8 @@ proc sink_centroid {sinks} {
 
 # clock gates beside their banks
 # each gate moves to the middle of the registers that it clocks, so that the free-running tree ends at the gate
-# and the gated tree below it stays local; the detailed placement after the trunk makes the places legal
+# and the gated tree below it stays local; the detailed placement after the trunk makes the places legal. The
+# present tree builder places the gates again by itself, and its trees come out the same with or without this.
 foreach inst [$block getInsts] {
   if {![string match $clock_gate_cells [[$inst getMaster] getName]]} {
     continue
@@ -109,7 +110,7 @@ puts [format "cts: root %s at (%.1f, %.1f), trunk %s from the pad" [$root getNam
 # no rules of their own, since repair after the tree stops on nets that carry one.
 # the leaves aim at a slew near the registers' need, at the slow corner, and are driven by a small buffer,
 # since the leaf buffers are most of the tree's cells and a sharper edge than the registers need costs power
-# there. Trees of buffers up to sg13g2_buf_8 stay within the insertion delay; without it they do not.
+# there. The upper levels keep the large buffers, without which the routed skew at slow passed 0.6 ns.
 set_max_transition -clock_path $clock_leaf_slew [get_clocks clk_in]
 clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none -buf_list $clock_tree_cells \
   -sink_clustering_buffer $clock_leaf_cell
