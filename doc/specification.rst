@@ -79,7 +79,7 @@ LANES, a parameter of ssl_core, is 4. The plan allowed 4 to 8. Each lane adds on
 Size
 ----
 
-The planned size is the measured one. The first synthesis at four lanes gave 41,584 standard cells (39,247 without buffers and ties, 8,007 registers, 0.704 mm2), about 30% above the plan's early estimate of 32,000. The present RTL synthesizes to 41,927 cells (39,426 without buffers and ties, 0.711 mm2). The first synthesis divides among the units as follows.
+The planned size is the measured one. The first synthesis at four lanes gave 41,584 standard cells (39,247 without buffers and ties, 8,007 registers, 0.704 mm2), about 30% above the plan's early estimate of 32,000. Release 1.1's RTL synthesized to 41,927 cells (39,426 without buffers and ties, 0.711 mm2). Release 2.0's synthesizes to 38,576 cells (36,757 without buffers and ties), fewer than before, because the bank gates take the place of load-enable multiplexers. The first synthesis divides among the units as follows.
 
 .. list-table::
    :header-rows: 1
