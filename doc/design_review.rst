@@ -21,7 +21,7 @@ The plan was reviewed before design work against the requirements alone, which g
      - At LANES = 6 the last lag group is 252 to 257. Lags 256 and 257 would fold into the next pair's lags 0 to 3, and the peak search could report lag 256 as 0.
      - serious
      - A valid bit per lane, set for lags below 256, gates the fold write and the peak compare.
-     - the correlation unit bench at LANES = 4 to 8 (make unit_corr), which compares every lane's sum, valid bit, fold and peak with the model and failed on a removed valid gate; bench run test=workload compares the plane at lags 0 to 3 and 252 to 255 of every pair. At the chosen LANES = 4 every lane is valid, so the chip itself cannot reach the hazard.
+     - the correlation unit bench at LANES = 4 to 8 and SLOTS = 1 to 5 (make unit_corr), which compares every lane's sum, valid bit, fold and peak with the model and failed on a removed valid gate; bench run test=workload compares the plane at lags 0 to 3 and 252 to 255 of every pair. At the chosen LANES = 4 every lane is valid, so the chip itself cannot reach the hazard.
    * - R3
      - A synchronized copy of test mode on a scan chain would load shift data at the second shift edge, drop test mode, return the SPI flip-flops to spi_sck and let shift data reset the core.
      - serious
@@ -131,12 +131,12 @@ The plan was reviewed before design work against the requirements alone, which g
      - A power estimate taken at 70% search overstates the reuse. The measured run covers two hops, the time before the first and about 56,000 cycles of host reads, so the search is 49% of it: reuse saves 4.1 mW at K = 2, 6.2 mW at K = 4 and at most 8.3 mW, against the 10.44 mW needed. Macro enables are worth under 0.6 mW, since they already follow accesses.
      - serious
      - Every change is estimated on the measured run from the breakdown of the release 1.1 layout's power before the RTL changes, K is set from the area bar, and clock gates and clock-tree recovery give the rest. Macro enables are left as they are.
-     - the breakdown record (runs/r14_power_breakdown.rst) with its estimate per change; the sign-off power goal on core power
+     - the breakdown record (runs/r14_power_breakdown.rst) with its estimate per change; the sign-off power goal on core power (core_power_mw)
    * - P4
      - A gate on a bank that keeps its own load enable, stuck open, pulses every cycle while the bank holds, so nothing changes at the ports. The release's mutants check counts the locked bench alone (28 of 30 and 17 of 20), and three such survivors fail the 85% bar.
      - serious
      - Each gate replaces its bank's load enable, with no hold multiplexer behind it. Banks equal to their source whenever the host reads them (the latched peaks) are not gated. New gates join the clock gate monitor with an idle rule where the bench gives one.
-     - the release's mutants check on the locked bench; the mutants drawn in the new gates' enables, listed with their verdicts in the release record
+     - the mutants check on the locked bench; the mutants drawn in the new gates' logic, listed with their verdicts in runs/r15_release_2_0_layout.rst; microphone 7's buffer entry and latest sample left on the ungated tree, since it is last in every burst and a gate stuck open there ends on its own value
    * - P5
      - The CIC integrators load when capture stops or a new frame begins. Gated on the frame term alone, they would keep their values through memory BIST, capture would restart from non-zero state, and the first CIC outputs and TDM frames would be wrong.
      - minor
