@@ -596,7 +596,7 @@ Each group runs the three passes below in turn. The solid pass writes the two bi
      - the solid pass with the odd bits inverted
      - 10
 
-The macros are tested in seven groups of at most two 512x64 macros, so that the SRAM power stays within the search's, for which the grid is sized (design review R7). From the kit's Liberty access energies, two 512x64 macros accessed every cycle draw about 18 mW, against about 17 mW for the two phase macros read every cycle during the search; all 13 at once would draw about 108 mW. The masked-write pass accesses one word a cycle like the marches, so the grouping holds for all three passes. At 24 accesses a word the groups take 5 x 12,288 + 6,144 + 1,536 = 69,120 cycles, plus about 80 cycles to start, change groups and release the macros, about 0.56 ms. The init sequence's 512 cycles follow before capture restarts.
+The macros are tested in seven groups of at most two 512x64 macros, so that the SRAM power stays near the load for which the grid was sized (design review R7). From the kit's Liberty access energies, two 512x64 macros accessed every cycle draw about 18 mW, against about 17 mW for the two phase macros when release 1.1 read them every cycle of the search; all 13 at once would draw about 108 mW. With phase-row reuse the search reads them once in four cycles, so each BIST group now draws more SRAM power than the search, and the supply checks judge a window inside memory BIST beside the search window (design review P6). The grid keeps release 1.1's sizing. The masked-write pass accesses one word a cycle like the marches, so the grouping holds for all three passes. At 24 accesses a word the groups take 5 x 12,288 + 6,144 + 1,536 = 69,120 cycles, plus about 80 cycles to start, change groups and release the macros, about 0.56 ms. The init sequence's 512 cycles follow before capture restarts.
 
 Each macro of a running group takes one access a cycle, 12 writes and 12 reads a word, so it draws the mean of its write and read energy on the clock pin at 122.88 MHz. The table gives each group's SRAM power from the typical Liberty. The data and mask pins add the same small share to each of the five 512x64 groups and are left out.
 
