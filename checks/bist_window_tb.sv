@@ -76,6 +76,8 @@ module bist_window_tb;
 
   int     window_group = 2;
   longint window_offset = 0;
+  // the macros' bist pins are judged only once memory bist has been asked for, since they start at random
+  bit     bist_requested = 1'b0;
   longint window_cycles = 0;
   string  activity_file = "activity.saif";
 
@@ -110,6 +112,9 @@ module bist_window_tb;
       if (bist_enable[macro] === 1'b1) begin
         active[macro_group[macro]] = 1'b1;
       end
+    end
+    if (!bist_requested) begin
+      return;
     end
     if (active != '0 && bist_first < 0) begin
       bist_first = cycle;
@@ -155,6 +160,7 @@ module bist_window_tb;
     tap_reset();
     shift_instruction(MBIST_CTRL, captured);
     start_cycle = cycle;
+    bist_requested = 1'b1;
     shift_data(14, {18'd0, 1'b1, 13'h1fff}, data_out);
     shift_instruction(MBIST_STATUS, captured);
     while (!status[13] && cycle - start_cycle < BIST_LIMIT_CYCLES) begin
