@@ -141,16 +141,40 @@ def main():
         pieces = parse_routing(rest)
         if not any(piece["kind"] == "wire" for piece in pieces):
             misses.append(f"{net} has no routed wire")
+
+        def width_of(piece):
+            layer = piece["layer"]
+            if piece["rule"] == "TAPER" or rule is None:
+                return layers[layer]["width"]
+            if piece["rule"] is not None:
+                return rules[piece["rule"]].get(layer, {}).get("width", layers[layer]["width"])
+            return rules[rule].get(layer, {}).get("width", layers[layer]["width"])
+
+        def drawn(piece, width):
+            # a path's metal: its centre line grown by half its width on every side, the default extension
+            if piece["kind"] == "rect":
+                return piece["box"]
+            half = width * units / 2
+            (x0, y0), (x1, y1) = piece["points"]
+            return (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half)
+
+        # the drawn metal of the wide pieces, by layer
+        wide_metal = {}
+        for piece in pieces:
+            if piece["kind"] == "via" or piece["layer"] not in args.layers:
+                continue
+            width = width_of(piece)
+            if piece["kind"] == "rect":
+                box = piece["box"]
+                width = min(box[2] - box[0], box[3] - box[1]) / units
+            if width >= args.factor * layers[piece["layer"]]["width"] - 1e-6:
+                wide_metal.setdefault(piece["layer"], []).append(drawn(piece, width))
+
         for piece in pieces:
             if piece["kind"] == "via":
                 continue
             layer = piece["layer"]
-            if piece["rule"] == "TAPER" or rule is None:
-                width = layers[layer]["width"]
-            elif piece["rule"] is not None:
-                width = rules[piece["rule"]].get(layer, {}).get("width", layers[layer]["width"])
-            else:
-                width = rules[rule].get(layer, {}).get("width", layers[layer]["width"])
+            width = width_of(piece)
             if piece["kind"] == "rect":
                 box = piece["box"]
                 width = min(box[2] - box[0], box[3] - box[1]) / units
@@ -160,9 +184,17 @@ def main():
                 corners = list(piece["points"])
                 length = sum(abs(a - b) for a, b in zip(*corners)) / units
             wide = layer in args.layers and width >= args.factor * layers[layer]["width"] - 1e-6
-            key = (layer, round(width, 3), "wide" if wide else "narrow")
+            # a narrow piece whose whole metal lies inside a wide piece's metal on its layer narrows nothing
+            box = drawn(piece, width)
+            inside = not wide and any(outer[0] <= box[0] and outer[1] <= box[1] and box[2] <= outer[2] and
+                                      box[3] <= outer[3] for outer in wide_metal.get(layer, []))
+            key = (layer, round(width, 3), "wide" if wide else "inside wide metal" if inside else "narrow")
             totals[key] = totals.get(key, 0.0) + length
             if wide:
+                continue
+            if inside:
+                print(f"clock_tree: inside wide metal {net} {layer} {piece['kind']} {length:.3f} um at {width:.3f} um, "
+                      f"({corners[0][0] / units:.3f}, {corners[0][1] / units:.3f})")
                 continue
             # a narrower or lower piece is pin access only where it lies at a pin's cell
             near = all(min(distance(box, corner) for box in ends) <= access for corner in corners)
@@ -175,7 +207,8 @@ def main():
     wide_length = sum(length for key, length in totals.items() if key[2] == "wide")
     all_length = sum(totals.values())
     for (layer, width, kind), length in sorted(totals.items()):
-        print(f"clock_tree: trunk {layer} at {width:.3f} um: {length:.3f} um")
+        print(f"clock_tree: trunk {layer} at {width:.3f} um: {length:.3f} um" +
+              (f", {kind}" if kind == "inside wide metal" else ""))
     print(f"clock_tree: trunk {wide_length:.3f} of {all_length:.3f} um on {' or '.join(args.layers)} "
           f"at {args.factor:g} x least width or more")
     if wide_length <= 0:
