@@ -88,10 +88,11 @@ patch = "tests/cases/faults/lane_valid_gate.patch"
 command = "make unit_corr"
 says = "fold order"
 
-# the grid is solved again at four times the search's power, about ten minutes each
+# the grid is solved again at eight times the search's power, about ten minutes each; four times, enough on release
+# 1.1's layout, left release 2.0's search window at 1.65% of drop and 51% of the current limit, within both bounds
 [[fault]]
 name = "search_load_ir"
-build = "python3 tests/cases/faults/heavier_load.py build/search_power/instances.tsv 4 && make grid_solve"
+build = "python3 tests/cases/faults/heavier_load.py build/search_power/instances.tsv 8 && make grid_solve"
 needs = ["build/pnr/6_final.def", "build/search_power/instances.tsv", "build/search_power/ir/VDD.voltage.csv",
          "build/search_power/ir/VSS.voltage.csv"]
 command = "make ir_grid"
@@ -100,7 +101,7 @@ release = true
 
 [[fault]]
 name = "search_load_current_density"
-build = "python3 tests/cases/faults/heavier_load.py build/search_power/instances.tsv 4 && make grid_solve"
+build = "python3 tests/cases/faults/heavier_load.py build/search_power/instances.tsv 8 && make grid_solve"
 needs = ["build/pnr/6_final.def", "build/search_power/instances.tsv", "build/search_power/ir/VDD.current.csv",
          "build/search_power/ir/VSS.current.csv"]
 command = "make current_density_grid"
