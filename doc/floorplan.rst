@@ -269,7 +269,7 @@ Note that the BIST window can draw more than the search even where the phase mac
 Clock tree
 ----------
 
-clk_in reaches 8,029 clock pins: 7,930 registers and the 26 SRAM clock pins in functional mode, and the 73 SPI registers, which take it through a clock multiplexer in test mode. The branches to 2,051 of the registers pass one of the four clock gates (FFT, CORDIC, correlation lanes and memory BIST). The clk_in pad drives a root buffer (sg13g2_buf_8) at the centroid of the sinks over the trunk, a net with the rule clock_trunk (twice the least width and spacing) that the router keeps on Metal4 and Metal5. flow/cts.tcl builds the tree below the root, and spi_sck and jtag_tck get trees of their own. The tree cells and their sizes are set in flow/settings.tcl.
+clk_in reaches 8,237 clock pins: 8,138 registers and the 26 SRAM clock pins in functional mode, and the 73 SPI registers, which take it through a clock multiplexer in test mode. The branches to 4,325 of the registers pass one of 66 clock gates: the four of release 1.1 (FFT, CORDIC, correlation lanes and memory BIST), the 53 bank gates and the 9 gates of the correlation engine's row and slots (the specification, Clocks and resets). Release 1.1's RTL had 2,051 registers behind the four gates. The clk_in pad drives a root buffer (sg13g2_buf_8) at the centroid of the sinks over the trunk, a net with the rule clock_trunk (twice the least width and spacing) that the router keeps on Metal4 and Metal5. make clock_trunk (checks/clock_trunk.py) reads the routed DEF and fails on any trunk wire narrower than twice the least width or off Metal4 and Metal5, except a short piece at a pin of the pad or root buffer and a piece whose metal lies wholly inside a wide piece of the trunk on its layer, such as the 0.070 um taper that the router left under a 0.4 um wire of release 2.0's trunk. flow/cts.tcl builds the tree below the root, and spi_sck and jtag_tck get trees of their own. The tree cells and their sizes are set in flow/settings.tcl.
 
 The kit's fan-out limit of 8 binds the clock nets too, so each leaf buffer drives 8 sinks at most, and the leaves make up about 1,300 of the tree's 1,600 cells. Most of the tree's power is spent in the leaves and in the clock pins that they drive. The register clock pins alone (8,000 x 2.9 fF) take about 4.2 mW at 1.2 V and 122.88 MHz, whatever the tree. The leaves are therefore sg13g2_buf_2, and the slew that they aim at is raised to 0.15 ns at the slow corner by set_max_transition -clock_path, which the tree builder caps at 115.5 ps, from its own aim of 92.5 ps. The upper levels use sg13g2_buf_1 to sg13g2_buf_16, sized by load. The alternatives measured at the tree stage were:
 
@@ -326,6 +326,8 @@ The power estimates are those of make place_power (see Stages) on the workload r
    * - core power, sign-off
      - 52.55 mW
      - 50.67 mW
+
+The measurements above were taken on release 1.1's RTL. On release 2.0's RTL, with the 62 new gates, the same tree settings give 2,284 cells on the clock network, gates included, by the power breakdown's trace, insertion delay and skew of 2.396 ns and 0.575 ns at slow and 1.021 ns and 0.250 ns at fast, and 8.23 mW of clock power at sign-off (runs/r16_release_2_0.rst). The gated branches are balanced against the free ones only coarsely, so skew at slow rose by 0.07 ns with the gates.
 
 Checks
 ------

@@ -134,7 +134,7 @@ A mutants run on the RTL of the bank gates (``signoff run --only coverage,mutant
 
 An earlier draw found a survivor in a gate on microphone 7's buffer entry and latest sample. Microphone 7 comes last in every burst, so a gate stuck open there still ends on microphone 7's value, which is the case design review P4 excludes from gating. Those two banks were returned to the ungated tree with their load enables.
 
-Still to run
-------------
+Sign-off
+--------
 
-The whole sign-off and the own checks of this layout are in the next section once they have run. The release run from a fresh clone and the drc run with the extra rules on the released GDS have not been run.
+The whole sign-off, the own checks and the release run of the i2 layout are in runs/r16_release_2_0.rst. Mutant numbers differ from draw to draw: the release run's draw names the TDM gate's inverted clock pin 12 and the unreset active_q 15.

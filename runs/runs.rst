@@ -226,3 +226,73 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - 0.917
      - r14_power_breakdown
      - judged 69b5a91
+   * - i1: phase-row reuse at four slots and 62 new clock gates, release 1.1's tree settings, make gds and sign-off power
+     - GDS; power core 34.18 mW
+     - +0.287
+     - 0
+     - +0.053 (fast)
+     - 0
+     - 0 router
+     - 
+     - r15_release_2_0_layout
+     - 29813e7
+   * - i2: the same with the clock tree for power (sg13g2_buf_2 leaves, slew aim 0.15 ns), make gds and sign-off power
+     - GDS; power 100.33 mW, core 33.18 mW
+     - +0.435
+     - 0
+     - +0.063 (fast)
+     - 0
+     - 0 router
+     - 0.934
+     - r15_release_2_0_layout
+     - 29813e7
+   * - i2 rebuilt from a clone of 552e79e, recording run (signoff --only with --record) and own checks
+     - eleven checks passed; own checks passed but the clock trunk
+     - +0.496
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0 router
+     - 0.934
+     - r16_release_2_0
+     - judged 552e79e
+   * - the same GDS, drc with the kit's extra rules
+     - drc passed, 863 rules
+     - 
+     - 
+     - 
+     - 
+     - 0 DRC, extra rules included
+     - 
+     - r16_release_2_0
+     - judged 552e79e
+   * - release run from a fresh clone, make release
+     - sign-off at the release bars, SIGNOFF FAIL on faults alone (7 of 10)
+     - +0.496
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0 router; 0 DRC
+     - 0.934
+     - r16_release_2_0
+     - judged 61c6637
+   * - the released GDS, drc with the kit's extra rules
+     - drc passed, 863 rules
+     - 
+     - 
+     - 
+     - 
+     - 0 DRC, extra rules included
+     - 
+     - r16_release_2_0
+     - judged 61c6637
+   * - whole sign-off at the release bars after the faults' mend, same layout
+     - SIGNOFF PASS, 31 checks passed
+     - +0.496
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0 router; 0 DRC
+     - 0.934
+     - r16_release_2_0
+     - judged b2c0f4d
