@@ -3,7 +3,9 @@ Release 2.0
 
 Release 2.0 is release 1.1's function on a new layout with the same outline, pads and pin order, whose core draws 33.18 mW on the workload run against release 1.1's 51.94 mW. The RTL, flow and checks that give it are in runs/r15_release_2_0_layout.rst and runs/r14_power_breakdown.rst.
 
-The release run built commit 61c6637 from a fresh clone with an empty build folder, standing beside the locked limits and bench, and ran ``make release``: synthesis and the flow to GDS, the own checks, ``signoff run signoff/ssl_chip.toml -j 8 --release`` and ``make handoff``. It took 8,263 s and exited 2: the flow to GDS 9 minutes, the own checks 49, the sign-off 78 and the hand-off 2. Every own check passed, the hand-off package was written, and the sign-off ended SIGNOFF FAIL on the faults check alone: three of the project's ten faults, written on release 1.1's layout, no longer made their checks fail. That run did not sign release 2.0 off. Commit b2c0f4d mends the three faults, and a whole sign-off at the release bars on the same layout then passed (below). A drc run of its own with the kit's extra rules judged the released GDS (below).
+The release run of commit 027f4df built it from a fresh clone with an empty build folder, standing beside the locked limits and bench, and ran ``make release``: synthesis and the flow to GDS, the own checks, ``signoff run signoff/ssl_chip.toml -j 8 --release`` and ``make handoff``. It took 7,179 s, exited 0 and ended SIGNOFF PASS with 31 checks passed (below). It is the release run of release 2.0. A drc run of its own with the kit's extra rules judged the GDS that it handed off (below).
+
+An earlier release run, of 61c6637, ended SIGNOFF FAIL on the faults check alone: three of the project's ten faults, written on release 1.1's layout, no longer made their checks fail. Commit b2c0f4d mended the three faults and changed nothing in the design, flow or checks, and a whole sign-off at the release bars on the same layout then passed. 027f4df adds only documents to b2c0f4d.
 
 Runs before the release
 -----------------------
@@ -13,10 +15,10 @@ Runs before the release
 - A first release run on de19e2f was stopped 40 minutes in, in its own checks, once the clock trunk failure was known, and the release run started again from a new clone of 61c6637.
 - Extra rules on the recording's GDS: ``signoff run signoff/ssl_chip.toml -j 2 --only drc`` with its own ``--out`` ran 863 rules in 9,155 s and passed with no marker, other than the 934 that the command notes and does not count where the kit's bond pad meets its I/O cell. That GDS differs from the released one in 3,210 bytes, the stream's dates.
 
-Sign-off
---------
+First release run, 61c6637
+--------------------------
 
-The release run, ``signoff run signoff/ssl_chip.toml -j 8 --release`` on 61c6637 (checks that passed with nothing to add are left out)::
+It took 8,263 s and exited 2: the flow to GDS 9 minutes, the own checks 49, the sign-off 78 and the hand-off 2. Every own check passed and the hand-off package was written. ``signoff run signoff/ssl_chip.toml -j 8 --release`` on 61c6637 (checks that passed with nothing to add are left out)::
 
     PASS  lock         3 of 3 items passed
     PASS  bench        16 of 16 items passed        the runs took 105 s in all; over 40 s makes gatesim and mutants slow
@@ -76,21 +78,52 @@ Whole sign-off after the mend
 
 Every other check passed with the release run's figures. This is a whole sign-off of the release 2.0 layout at the release bars, from a clean checkout of b2c0f4d, but not the release run: that rebuilds from a fresh clone of one commit with an empty build folder and writes the hand-off package, and has not been run on b2c0f4d.
 
+Release run of 027f4df
+----------------------
+
+A fresh clone of 027f4df beside the locked limits and bench, with build/ a link to an empty folder, ran ``make release`` from 19:18 to 21:18 UTC: 7,179 s, exit 0. The flow to GDS took 7 minutes, the own checks 42, the sign-off 69 and the hand-off 1, with the drc run below beside them from the eighth minute on. Every own check passed, with the figures of the release run of 61c6637 to the digit, and ``make handoff`` wrote the package into build/views: its GDS is the routed layout's 6_final.gds, byte for byte. ``signoff run signoff/ssl_chip.toml -j 8 --release`` (checks that passed with nothing to add are left out)::
+
+    PASS  lock         3 of 3 items passed
+    PASS  bench        16 of 16 items passed        the runs took 94 s in all; over 40 s makes gatesim and mutants slow
+    PASS  slack        60 of 60 items passed
+    PASS  power        4 of 4 items passed          100.3 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    PASS  coverage     3 of 3 items passed          99.059% of lines, 97.511% of branches
+    PASS  ir           2 of 2 items passed          VDD 0.24842%, VSS 0.27925% (at most 1.6)
+    PASS  drc          3 of 3 items passed          ran the main rules and density; the extra rules not run, a release of over 10,000 cells
+    PASS  lvs          28 of 28 items passed
+    PASS  rtl          7 of 7 items passed          168 of 28416 compare points rest on 20000 random cycles
+    PASS  gatesim      22 of 22 items passed
+    PASS  mutants      2 of 2 items passed          28 of 30 and 17 of 20; survivors 12, 15 (all) and 92, 97, 103 (control)
+    PASS  goals        6 of 6 items passed
+    PASS  faults       10 of 10 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS ssl_chip: 31 passed; not applicable: frozen, rebuilt, levels
+
+The other checks (design, size, structure, placement, equiv, antenna, crossings, grid, parasitics, electrical, corners, constrained, clocks, exceptions, sdc, routing, macros) passed too. Its figures: power 100.33 mW, core 33.176 mW, pads 67.154 mW; clock network 8.226, sequential 20.292, combinational 1.054, macros 3.604, leakage 0.148 mW; cell area 934,062 um2; wire length 3,408,370 um; setup +0.4961 ns and hold +0.0687 ns (fast; +0.2658 at slow); hop latency 505,560 cycles; 38,618 synthesized cells. They equal the release run of 61c6637's, and ``make power_breakdown`` on this run's power table gave the breakdown below to the digit. In the mutants check, 110 (u_samples.stage1_q stuck at 1), which survived the main bench in the release run of 61c6637, was proved equivalent this time and is not counted, so the control mutants stand at 17 of 20 against 16; its only effect is a staging gate opened more often than needed, which the clock gate monitor's bench catches. The other survivors are the same.
+
 Extra DRC rules on the released GDS
 -----------------------------------
 
-``signoff run signoff/ssl_chip.toml -j 2 --only drc --out build/signoff/drc_extra`` in the release clone, on the GDS that the release run wrote and handed off, started once the release run's sign-off had begun::
+In the release clone of 027f4df, ``signoff run signoff/ssl_chip.toml -j 2 --only drc --out build/signoff/drc_extra`` judged the GDS that the release run wrote and handed off. It started once the GDS was written, ten minutes into the release run, and the GDS's SHA-256 was the same at its start and its end::
 
-    PASS  drc          3 of 3 items passed, 9016 s
+    PASS  drc          3 of 3 items passed, 7292 s
             note: not counted: 934 markers inside black boxes, where a bond pad meets its I/O cell
                   (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
 
 It ran 863 rules (591 main and density, 272 extra) and counted no marker; 0 shapes of the database were missing from the GDS and 0 cells differed. The kit's memory, pad and filler cells are black boxes to it, as in every earlier release.
 
+The same run in the release clone of 61c6637, started once that release run's sign-off had begun::
+
+    PASS  drc          3 of 3 items passed, 9016 s
+            note: not counted: 934 markers inside black boxes, where a bond pad meets its I/O cell
+                  (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+It too ran 863 rules and counted no marker, with no shape missing and no cell differing.
+
 Release 1.1 against release 2.0
 -------------------------------
 
-Release 1.1's figures are those of its release run (runs/r13_release_1_1.rst), except power by kind and by unit, which come from its layout rebuilt from 69b5a91 with ``make eco_gds`` and judged by ``signoff run signoff/ssl_chip_eco1.toml --only power`` (119.104 mW, equal to its release run's) and ``make power_breakdown``. Release 2.0's come from the release run.
+Release 1.1's figures are those of its release run (runs/r13_release_1_1.rst), except power by kind and by unit, which come from its layout rebuilt from 69b5a91 with ``make eco_gds`` and judged by ``signoff run signoff/ssl_chip_eco1.toml --only power`` (119.104 mW, equal to its release run's) and ``make power_breakdown``. Release 2.0's come from the release run of 027f4df, whose figures equal the release run of 61c6637's but for the mutants check's draw.
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +234,7 @@ Release 1.1's figures are those of its release run (runs/r13_release_1_1.rst), e
      - sign-off coverage
    * - mutants caught by the main bench
      - 28 of 30, 17 of 20
-     - 28 of 30, 16 of 20
+     - 28 of 30, 17 of 20 (16 of 20 in the release run of 61c6637, where 110 was counted as a survivor rather than proved equivalent)
      - sign-off mutants
    * - wire length
      - 3,518,765 um
@@ -263,10 +296,9 @@ By kind, the breakdown gives 17.75 mW to flip-flops on the ungated tree (27.42 i
 Not run or open
 ---------------
 
-- The release run of 61c6637 failed the faults check. After the mend the whole sign-off of the same layout passed at the release bars on b2c0f4d (above); the release run of b2c0f4d from a fresh clone, which makes the release and its hand-off package, has not been run.
-- Mutants, in the release run's draw: 12 (the clock pin of u_tdm.g_latest[4]'s gate inverted) and 110 (u_samples.stage1_q stuck at 1, in the read tags whose third stage opens the sample store's staging gate) survive the main bench, which alone counts at a release, and are caught by the clock gate monitor's bench: ``make ci`` on b2c0f4d, whose mutants check draws the same mutants and runs every bench, left 15, 92, 97 and 103. 15 (u_tdm.active_q never reset) survives every bench, since its only effect is a clear pulse into banks that rst_n has already cleared; 92, 97 and 103 stand as in earlier releases (runs/r03_mutants.rst).
-- The bench's runs took 105 s against the advised 40 s, on a machine running two other jobs.
-- The sign-off's rtl check rests 205 of 28,416 compare points on random cycles; the own final equivalence proves all 3,812 of its compare points.
+- Mutants, in the release run of 027f4df: 12 (the clock pin of u_tdm.g_latest[4]'s gate inverted) survives the main bench, which alone counts at a release, and is caught by the clock gate monitor's bench; 110 (u_samples.stage1_q stuck at 1) was proved equivalent there, and in the release run of 61c6637 it survived the main bench and was caught by the monitor's. ``make ci`` on b2c0f4d, whose mutants check draws the same mutants and runs every bench, left 15, 92, 97 and 103. 15 (u_tdm.active_q never reset) survives every bench, since its only effect is a clear pulse into banks that rst_n has already cleared; 92, 97 and 103 stand as in earlier releases (runs/r03_mutants.rst).
+- The bench's runs took 94 s against the advised 40 s in the release run of 027f4df (105 s in that of 61c6637), with the drc run beside them.
+- The sign-off's rtl check rests 168 of 28,416 compare points on random cycles in the release run of 027f4df (205 in that of 61c6637); the own final equivalence proves all 3,812 of its compare points.
 - The memory BIST window draws 60.30 mW of core power against the search window's 39.06 mW, mostly in the broadcast pattern bits on the idle macros' data pins; both windows are judged, and nothing was changed to lower it.
 - The tree script's gate move has no effect with the present tree builder, which places the gates itself (doc/floorplan.rst, Clock tree).
 - Margins: skew at slow is 0.575 ns of 0.6, and hold at fast +0.069 ns.

@@ -296,3 +296,23 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - 0.934
      - r16_release_2_0
      - judged b2c0f4d
+   * - release run from a fresh clone, make release
+     - SIGNOFF PASS at the release bars, 31 checks passed; hand-off written
+     - +0.496
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0 router; 0 DRC
+     - 0.934
+     - r16_release_2_0
+     - judged 027f4df
+   * - the released GDS, drc with the kit's extra rules
+     - drc passed, 863 rules, 7,292 s
+     - 
+     - 
+     - 
+     - 
+     - 0 DRC, extra rules included
+     - 
+     - r16_release_2_0
+     - judged 027f4df
