@@ -120,6 +120,22 @@ unit_corr:
 	done; done; \
 	exit $$status
 
+# unit bench of the TDM transmitter and the clock divider, with TDM_EN writes and memory BIST starts at every
+# bit-clock phase
+UNIT_TDM_DIR := build/unit_tdm_bench
+UNIT_TDM_RTL := rtl/tdm_tx.sv rtl/clk_rst.sv rtl/clock_gate.sv rtl/sync_bit.sv
+
+.PHONY: unit_tdm
+unit_tdm:
+	rm -rf $(UNIT_TDM_DIR)
+	mkdir -p $(UNIT_TDM_DIR)
+	echo tb/unit/tdm/tb_tdm.sv tb/unit/corr/clock_gate_cell.sv $(UNIT_TDM_RTL) > $(UNIT_TDM_DIR)/sources.f
+	sh tb/unit/tdm/bench.sh $(UNIT_TDM_DIR) || { cat $(UNIT_TDM_DIR)/run.log; exit 1; }
+	log=$(UNIT_TDM_DIR)/run.log; \
+	grep -m 20 "^ERROR" $$log; \
+	grep "^TDM: [0-9]* checks" $$log || { tail -n 20 $$log; echo "TDM: the run did not reach its end"; exit 1; }; \
+	grep -q "^TDM: [0-9]* checks, 0 errors" $$log && grep -q "^exit status 0" $$log
+
 # the small layout picture kept in runs/
 runs_picture: $(PNR_DIR)/6_final.png
 	convert $(PNR_DIR)/6_final.png -resize 480x480 -colors 64 runs/routed.png
