@@ -45,7 +45,7 @@ final_equivalence:
 		EQ_DIR=build/equivalence_final
 
 # what every landing must pass
-ci: tools_check model_test cases_check unit_corr function place placed_equivalence early floorplan_check
+ci: tools_check model_test cases_check unit_corr unit_tdm function place placed_equivalence early floorplan_check
 
 # the project's own checks of what sign-off does not judge
 own_checks:

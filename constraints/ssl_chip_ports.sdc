@@ -26,11 +26,13 @@ set_multicycle_path 18 -hold -end -from [get_ports {pdm_data[*]}] -to [get_clock
 # tdm
 set_output_delay 35.0 -max -clock tdm_bclk [get_ports {tdm_fsync tdm_sdata}]
 set_output_delay 0.0 -min -clock tdm_bclk [get_ports {tdm_fsync tdm_sdata}]
-# fsync and sdata load only where tdm_bclk falls, five clk_in cycles before the host samples them on the rising
-# edge, and the testbench fails any change away from that falling edge
+# every value that the host samples at a rising edge of tdm_bclk was loaded where tdm_bclk fell, five clk_in
+# cycles before. fsync and sdata also go low at the edge after TDM_EN falls or memory bist starts, but tdm_bclk is
+# low from that same edge and does not rise again before a new frame is launched. the main bench fails a change
+# away from a falling edge that a rising edge follows, and make unit_tdm fails any rise after such a stop
 set_multicycle_path 5 -setup -start -from [get_clocks clk_in] -to [get_ports {tdm_fsync tdm_sdata}]
-# they change again only at the next falling edge, five clk_in cycles after that rising edge
-set_multicycle_path 9 -hold -start -from [get_clocks clk_in] -to [get_ports {tdm_fsync tdm_sdata}]
+# a stop can come one clk_in cycle after a rising edge, never at it, so hold is checked one cycle after that edge
+set_multicycle_path 5 -hold -start -from [get_clocks clk_in] -to [get_ports {tdm_fsync tdm_sdata}]
 
 # spi
 set_input_delay 20.0 -max -clock spi_sck -clock_fall [get_ports {spi_mosi spi_cs_n}]

@@ -9,7 +9,7 @@ module tdm_tx (
   input  wire  [15:0] sample_data,
   input  wire  [2:0]  sample_mic,
   input  wire         sample_valid,
-  output logic        tdm_bclk_enable,
+  output wire         tdm_bclk_enable,
   output logic        tdm_fsync,
   output logic        tdm_sdata
 );
@@ -22,6 +22,7 @@ module tdm_tx (
   logic [6:0]       latest_clk;
   logic [15:0]      last_latest_q;
   logic             frame_clk;
+  logic             bclk_armed_q;
 
   wire active = capture_run && !bist_active;
   wire clear = active_q && !active;
@@ -116,15 +117,19 @@ module tdm_tx (
   // held armed before capture so that frame 0 goes out
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tdm_bclk_enable <= 1'b0;
+      bclk_armed_q <= 1'b0;
     end else if (!tdm_en) begin
-      tdm_bclk_enable <= 1'b0;
+      bclk_armed_q <= 1'b0;
     end else if (!active) begin
-      tdm_bclk_enable <= 1'b1;
+      bclk_armed_q <= 1'b1;
     end else if (tdm_launch && frame_end_q) begin
-      tdm_bclk_enable <= 1'b1;
+      bclk_armed_q <= 1'b1;
     end
   end
+
+  // tdm_en also stops the bit clock directly, so that it is low from the
+  // same edge as fsync and sdata and no rise follows the write
+  assign tdm_bclk_enable = bclk_armed_q && tdm_en;
 
   // fsync and data
   always_ff @(posedge clk or negedge rst_n) begin
