@@ -9,7 +9,5 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 # test mode comes straight from an instruction flop of the tap, which stays cleared in functional operation
 set_case_analysis 0 [get_pins {u_core.u_tap.scan_mode_q*/Q}]
-# memory bist is idle in functional operation, and the mbist mode times it running
-set_case_analysis 0 [get_pins {u_core.u_mbist.bist_active*/Q}]
 
 source [file join [file dirname [info script]] ssl_chip_ports.sdc]
