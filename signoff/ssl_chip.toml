@@ -34,10 +34,11 @@ synth = "build/synth/ssl_chip.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# registers that synthesis joins
+# the rtl check's reader numbers the elements of an unpacked array from its top bit, so that by name it pairs
+# element j of these one-bit arrays with element 7 - j (pending_q) or 3 - j (the port flags) of the netlist
 [[retimed]]
-registers = ["u_core.u_samples.*", "u_core.sh*"]
-reason = "synthesis joins the sample store's four SRAM request registers, which hold equal values from reset on, and the flags that follow them; the equivalence checker proves the placed netlist equal to the RTL with registers free"
+registers = ["u_core.u_samples.pending_q", "u_core.u_samples.port_write_q", "u_core.u_samples.port_enable_q"]
+reason = "nothing moves these registers, but the rtl check pairs their elements in reverse order by name; listed, they are paired by their behaviour and proved, with the rest of the sample store"
 
 # the kit's main rules, density and extra rules on every whole run; a release run of this size leaves the extra
 # rules out, so each release has a drc run of its own beside it
