@@ -52,7 +52,18 @@ def sequential_lines(cell, names):
             if kind == "ff":
                 lines.append(f"  wire {state}_clock = {liberty.expression(group.get('clocked_on'), names)};")
                 lines.append(f"  wire {state}_next = {liberty.expression(group.get('next_state'), names)};")
-                events = " or ".join(f"posedge {name}" for name in [f"{state}_clock"] + conditions)
+                starts = []
+                if conditions:
+                    # a clear or preset that holds from the start of a run has no edge, so a pulse just after
+                    # time zero takes it on its level, as the cell does; a register behind a closed clock gate
+                    # would otherwise keep its random start through reset
+                    lines.append(f"  reg {state}_start = 1'b0;")
+                    lines.append("  initial begin")
+                    lines.append(f"    #0.001 {state}_start = 1'b1;")
+                    lines.append(f"    #0.001 {state}_start = 1'b0;")
+                    lines.append("  end")
+                    starts.append(f"{state}_start")
+                events = " or ".join(f"posedge {name}" for name in [f"{state}_clock"] + conditions + starts)
                 lines.append(f"  always @({events}) begin")
                 taken = f"{inactive} && {state}_clock === 1'b1"
                 assign = "<="
@@ -77,6 +88,9 @@ def sequential_lines(cell, names):
             if clear and preset:
                 lines.append(f"    else if ({state}_preset === 1'b1)")
                 lines.append(f"      {state} {assign} 1'b1;")
+            if kind == "ff" and conditions:
+                lines.append(f"    else if ({state}_start === 1'b1) begin")
+                lines.append("    end")
             lines.append(f"    else if ({taken})")
             lines.append(f"      {state} {assign} {state}_next;")
             if kind == "latch":
