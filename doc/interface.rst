@@ -105,14 +105,14 @@ Each of the three resets acts alone as follows.
      - the TAP controller (Test-Logic-Reset), the instruction register (IDCODE), scan mode and the BIST control register
      - every clk_in and SPI register; a memory BIST in progress stops when its run level falls (see Memory BIST)
 
-No port accepts a transfer while the logic behind it is in reset. A SPI transfer that is under way when rst_n is released is ignored, reads and writes alike, until spi_cs_n has been seen high by the core. A register access may start in the first SCK cycle after spi_cs_n falls once the core has left reset and seen spi_cs_n high for at least 50 ns.
+No port accepts a transfer while the logic behind it is in reset. A SPI transfer that is under way when rst_n is released is ignored, reads and writes alike, until spi_cs_n has been seen high by the core. A register access may start in the first SCK cycle after spi_cs_n falls once rst_n and spi_cs_n have both been high for at least 50 ns.
 
 PDM interface
 -------------
 
 The PDM clocks run at clk_in / 40 once capture starts. Within each period of 40 cycles the divider count runs from 0 to 39, and the PDM clock is high while the count is 0 to 19. The rising edge is launched at the clk_in edge that starts count 0 and the falling edge at the one that starts count 20. Capture cycle 0 has count 0.
 
-Each data pad carries two microphones. Microphone A drives its data after the falling edge and is sampled by the chip before the rising edge; microphone B drives after the rising edge and is sampled before the falling edge. The data is valid from 85 ns after its launching edge until 10 ns after the following edge. The chip samples each microphone at a fixed phase, at the clk_in edge 19 cycles after its launching edge (microphone B at the edge that starts count 19, microphone A at the edge that starts count 39, 156 ns after the launching edge). Pad i carries microphone 2i (A) and microphone 2i+1 (B).
+Each data pad carries two microphones. Microphone A drives its data after the falling edge and is sampled by the chip before the rising edge; microphone B drives after the rising edge and is sampled before the falling edge. The data is valid from 85 ns after its launching edge until 10 ns after the following edge. The chip samples each microphone at a fixed phase, at the clk_in edge 19 cycles after its launching edge (microphone B at the edge that starts count 19, microphone A at the edge that starts count 39, 154.6 ns after the launching edge). Pad i carries microphone 2i (A) and microphone 2i+1 (B).
 
 A sampled bit of 1 counts as +1 and a bit of 0 as -1. PDM frame n is the pair of samples of every microphone taken in divider period n (microphone B at count 19, then microphone A at count 39 of the same period).
 
@@ -123,12 +123,12 @@ The TDM output runs when CTRL.TDM_EN is 1. Its bit clock is clk_in / 10, and its
 
 A frame has 8 slots of 32 bits, 256 bit-clock periods, 2,560 cycles. Frame f occupies periods 256f to 256f + 255. Bit b of the frame (0 to 255) is launched at the falling edge in period 256f + b and sampled by the host at the rising edge that starts period 256f + b + 1. tdm_fsync is high during bit 0 of each frame only. Slot s (bits 32s to 32s + 31) carries microphone s, most significant bit first: its 16-bit sample in bits 31 to 16 of the slot word and zero in bits 15 to 0.
 
-Frame f carries sample f - 2 of every microphone (the decimated 48 kHz samples counted from capture start, see the specification's Decimation section); frames 0 and 1 carry zero. When TDM_EN is written to 1, output starts with the next frame that begins; tdm_bclk, tdm_fsync and tdm_sdata stay low until then. When TDM_EN is written to 0, they go low at once. They are low during reset, the init sequence and memory BIST.
+Frame f carries sample f - 2 of every microphone (the decimated 48 kHz samples counted from capture start, see the specification's Decimation section); frames 0 and 1 carry zero. When TDM_EN is written to 1, output starts with the first frame that begins at least six cycles after the edge that takes the write, and tdm_bclk, tdm_fsync and tdm_sdata stay low until then. When TDM_EN is written to 0, they go low at once. They are low during reset, the init sequence and memory BIST. A write of 1 taken before capture cycle 0 (in the init sequence or memory BIST) starts output with frame 0. If it is taken one cycle before capture cycle 0 begins, tdm_bclk first rises at capture cycle 1 and is high for four cycles.
 
 SPI register port
 -----------------
 
-The port is SPI mode 0: SCK idles low, the chip samples MOSI on the rising edge of SCK and changes MISO on the falling edge. A frame starts when spi_cs_n falls. Bits are sent most significant first. MISO is high impedance while spi_cs_n is high and driven (low outside read data) while it is low.
+The port is SPI mode 0: SCK idles low, the chip samples MOSI on the rising edge of SCK and changes MISO on the falling edge. A frame starts when spi_cs_n falls, and spi_cs_n stays high for at least 50 ns between frames. Bits are sent most significant first. MISO is high impedance while spi_cs_n is high and driven (low outside read data) while it is low.
 
 .. list-table::
    :header-rows: 1
@@ -146,9 +146,26 @@ The port is SPI mode 0: SCK idles low, the chip samples MOSI on the rising edge 
      - 16-bit words for A + 1, A + 2, ...
      - 16-bit words read from A, A + 1, ...
 
-Registers are 16 bits wide. The address increments after each word and wraps from 127 to 0. A write takes effect when the rising edge of SCK that carries its sixteenth bit has been received. spi_cs_n may rise half an SCK period after that edge without losing the write or creating a second request. A word cut short by spi_cs_n rising is discarded. A read samples the register between the end of the command byte (for the first word) or the start of the previous word (for each later word) and the first bit of the word, so the value returned is the register's value at one point in that interval. A read has no side effect.
+Registers are 16 bits wide. The address increments after each word and wraps from 127 to 0. A write takes effect when the rising edge of SCK that carries its sixteenth bit has been received. spi_cs_n may rise half an SCK period after that edge without losing the write or creating a second request. A word cut short by spi_cs_n rising is discarded. A word starts at the first rising edge of SCK of its sixteen bits. In a read frame, that edge requests the next word and, when the starting word is PLANE_DATA, advances the lag of PLANE_INDEX. A read samples the register between the end of the command byte (for the first word) or the start of the previous word (for each later word) and the first bit of the word, so the value returned is the register's value at one point in that interval. A read has no side effect.
 
 SPI accesses go on during memory BIST and the init sequence; they are refused only while rst_n holds the core in reset.
+
+Host timing
+-----------
+
+The SPI and TDM pins are timed against the host as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Timing
+   * - spi_mosi, spi_cs_n
+     - change at most 20 ns after the falling edge of SCK
+   * - spi_miso
+     - valid 10 ns before the rising edge of SCK
+   * - tdm_fsync, tdm_sdata
+     - valid 35 ns before the rising edge of tdm_bclk
 
 Interrupt
 ---------
@@ -199,12 +216,12 @@ Unlisted addresses read as zero and ignore writes. Writes to read-only registers
      - CTRL
      - RW
      - 0x0020
-     - bit 0 RUN, bit 1 VAD_FORCE, bit 2 TDM_EN, bit 3 IRQ_EN, bits 6 to 4 SMOOTH, bit 7 IRQ_VOICE (release 1.1); other bits read as zero
+     - bit 0 RUN, bit 1 VAD_FORCE, bit 2 TDM_EN, bit 3 IRQ_EN, bits 6 to 4 SMOOTH, bit 7 IRQ_VOICE (release 1.1)
    * - 0x02
      - STATUS
      - R, W1C
      - 0x0000
-     - bit 0 HOP_DONE (W1C), bit 1 VAD (read only, last decision), bit 2 FRESH (W1C), bit 3 BUSY (read only), bit 4 VOICE_DONE (W1C, release 1.1); other bits zero
+     - bit 0 HOP_DONE (W1C), bit 1 VAD (read only, last decision), bit 2 FRESH (W1C), bit 3 BUSY (read only), bit 4 VOICE_DONE (W1C, release 1.1)
    * - 0x03
      - HOP_COUNT
      - R
@@ -224,12 +241,12 @@ Unlisted addresses read as zero and ignore writes. Writes to read-only registers
      - VAD_ENERGY_TH
      - RW
      - 0x2000
-     - detector energy threshold
+     - detector energy threshold, unsigned
    * - 0x07
      - VAD_SPREAD_TH
      - RW
      - 0x1000
-     - detector spectral spread threshold
+     - detector spectral spread threshold, unsigned
    * - 0x08
      - VAD_ENERGY
      - R
@@ -244,12 +261,12 @@ Unlisted addresses read as zero and ignore writes. Writes to read-only registers
      - PLANE_INDEX
      - RW
      - 0x0000
-     - bits 12 to 8 pair (0 to 27), bits 7 to 0 lag, bits 15 to 13 read as zero; values of pair above 27 read back as written and select pair 27
+     - bits 12 to 8 pair (0 to 27), bits 7 to 0 lag; values of pair above 27 read back as written and select pair 27
    * - 0x0D
      - PLANE_DATA
      - R
      - 
-     - the correlation plane at PLANE_INDEX (signed); each PLANE_DATA word that the host starts to shift out advances the lag of PLANE_INDEX by one, wrapping from 255 to 0 with no carry into the pair, even if the word is cut short; a word that is fetched ahead but never shifted out does not advance it
+     - the correlation plane at PLANE_INDEX (signed); each PLANE_DATA word that starts (see SPI register port) advances the lag of PLANE_INDEX by one, wrapping from 255 to 0 with no carry into the pair, even if the word is cut short; a word that is fetched ahead but never starts does not advance it
    * - 0x10 to 0x2B
      - PEAK_LAG[0..27]
      - R
@@ -260,6 +277,8 @@ Unlisted addresses read as zero and ignore writes. Writes to read-only registers
      - R
      - 0x0000
      - height of pair p's peak, signed
+
+Bits that a row does not name read as zero.
 
 CTRL fields:
 
@@ -281,18 +300,18 @@ CTRL fields:
    * - IRQ_VOICE
      - release 1.1. 0: irq follows HOP_DONE, as in release 1.0. 1: irq follows VOICE_DONE (reset 0)
 
-VAD_FORCE, SMOOTH and the two thresholds are sampled once per hop, at the detector decision. RUN is sampled at each hop's end.
+VAD_FORCE and the two thresholds are sampled once per hop, in the cycle before the detector decision, 46,017 cycles after the hop's end. SMOOTH is sampled in the cycle of the decision, in which an unfired hop is reported (HOP_LATENCY 46,018). RUN is sampled at each hop's end (see Hop timing).
 
-STATUS fields: HOP_DONE is set when a processed hop is reported. VAD is the last processed hop's decision. VOICE_DONE (release 1.1) is set in the cycle in which HOP_DONE is set, for a processed hop whose detector fired (VAD_FORCE included), and stays set until the host clears it. FRESH is set when the init sequence ends after a memory BIST, to tell the host that the next results come from a fresh start; it is not set by rst_n. BUSY is 1 from a processed hop's end until it is reported.
+STATUS fields: HOP_DONE is set when a processed hop is reported. VAD is the last processed hop's decision. VOICE_DONE (release 1.1) is set in the cycle in which HOP_DONE is set, for a processed hop whose detector fired (VAD_FORCE included), and stays set until the host clears it. FRESH is set when the init sequence ends after a memory BIST, to tell the host that the next results come from a fresh start. It is not set by rst_n, even when rst_n ends a memory BIST. BUSY is 1 from a processed hop's end until it is reported or memory BIST drops it.
 
-A hop's results (PEAK_LAG, PEAK_HEIGHT, VAD_ENERGY, VAD_SPREAD, STATUS.VAD, HOP_LATENCY) are all updated in the same cycle, the cycle in which HOP_DONE is set (and VOICE_DONE, for a hop whose detector fired). When the detector does not fire, the plane is left unchanged, PEAK_LAG and PEAK_HEIGHT keep their previous values, and the other results are updated.
+A hop's results (PEAK_LAG, PEAK_HEIGHT, VAD_ENERGY, VAD_SPREAD, STATUS.VAD, HOP_LATENCY) are all updated at the edge that sets HOP_DONE (and VOICE_DONE, for a hop whose detector fired). When the detector does not fire, the plane is left unchanged, PEAK_LAG and PEAK_HEIGHT keep their previous values, and the other results are updated.
 
 PLANE_DATA reads the plane as last folded. A read that meets a fold of the same word returns the value either before or after that fold; the order is free. During the init sequence and memory BIST it reads zero. The pair index selects the pair in the order (0,1), (0,2), ..., (0,7), (1,2), ..., (6,7). Lag index l stands for a delay of (l - 128) / 8 samples of microphone j relative to microphone i.
 
 Hop timing
 ----------
 
-A hop ends in the cycle in which the 48 kHz sample 256h + 255 of microphone 7 is written to the sample history (h = 0, 1, ... from capture start). HOP_COUNT then increments. If RUN is 1, the hop is processed and HOP_DONE is set at most 600,000 cycles later. HOP_LATENCY counts the cycles from the hop's end to the cycle in which HOP_DONE is set, so that a hop whose end and report were in the same cycle would read 0.
+A hop ends in the cycle in which the 48 kHz sample 256h + 255 of microphone 7 is written to the sample history (h = 0, 1, ... from capture start), capture cycle 655,360 (h + 1) + 158. RUN is sampled in that cycle, and HOP_COUNT shows the new count from the next cycle. If RUN is 1, the hop is processed and reported at most 600,000 cycles later. HOP_LATENCY counts the cycles from the hop's end to its report, and HOP_DONE and irq rise at the edge that ends cycle (hop end + HOP_LATENCY).
 
 JTAG
 ----
@@ -331,6 +350,6 @@ Test mode is on from the Update-IR that loads SCAN_MODE until another instructio
 Memory BIST
 -----------
 
-An Update-DR of MBIST_CTRL loads its RUN and select bits. RUN is carried to clk_in as a synchronized level. A rising edge of that level starts the test at clk_in speed on the selected macros, one group at a time in the order {SH0, SH1}, {SH2, SH3}, {PH0, PH1}, {PL0, PL1}, {PL2, PL3}, {FFT0, FFT1}, {FIRH}; a group with no selected macro is skipped. Each group runs March C- with every bit of a word alike, then a masked-write pass, then March C- with the odd bits inverted, as the specification's Test section gives. The FAIL bit of a macro is set when any read returns a wrong bit and is cleared when BIST starts. DONE is set when the last group ends and cleared when BIST starts. RUN falling to 0 before DONE ends BIST early. rst_n low during BIST also ends it, and BIST does not start again after the reset even if RUN is still 1. FAIL and DONE are held until the next start. To run BIST again, load RUN = 0 and then RUN = 1.
+An Update-DR of MBIST_CTRL loads its RUN and select bits. RUN is carried to clk_in as a synchronized level. A rising edge of that level starts the test at clk_in speed on the selected macros, one group at a time in the order {SH0, SH1}, {SH2, SH3}, {PH0, PH1}, {PL0, PL1}, {PL2, PL3}, {FFT0, FFT1}, {FIRH}; a group with no selected macro is skipped. The select bits are taken at the start, so a select updated while RUN stays 1 is used from the next start. Each group runs March C- with every bit of a word alike, then a masked-write pass, then March C- with the odd bits inverted, as the specification's Test section gives. The FAIL bit of a macro is set when any read returns a wrong bit and is cleared when BIST starts. DONE is set when the last group ends and cleared when BIST starts. RUN falling to 0 before DONE ends BIST early. rst_n low during BIST also ends it, and BIST does not start again after the reset even if RUN is still 1. A RUN that rises while rst_n is low does not start BIST after the release either. To start BIST then, or to run it again, load RUN = 0 and then RUN = 1. FAIL and DONE are held until the next start or rst_n, which clears both, so they read 0 after rst_n until a BIST completes. FAIL reads as zero while DONE is 0.
 
-Starting BIST stops the datapath. The hop in flight, if any, is dropped with no interrupt, and neither HOP_DONE nor VOICE_DONE is set for it. The PDM clocks and the TDM output stop low. When BIST ends (DONE, or RUN falling), the init sequence runs again, capture restarts at a new capture cycle 0 with every decimator and hop counter cleared, HOP_COUNT restarts from 0, and STATUS.FRESH is set when the init sequence ends. The registers other than HOP_COUNT and STATUS.FRESH keep their values.
+Starting BIST stops the datapath. The hop in flight, if any, is dropped with no interrupt, and neither HOP_DONE nor VOICE_DONE is set for it. HOP_COUNT reads 0 from the start of BIST. The PDM clocks and the TDM output stop low. When BIST ends (DONE, or RUN falling), the init sequence runs again, capture restarts at a new capture cycle 0 with every decimator and hop counter cleared, HOP_COUNT restarts from 0, and STATUS.FRESH is set when the init sequence ends. The registers other than HOP_COUNT, STATUS.BUSY and STATUS.FRESH keep their values.

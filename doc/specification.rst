@@ -268,7 +268,7 @@ The term of pair p, bin k and lag l uses d = (2 phi_i - 2 phi_j - theta) mod 819
 
     term = COS8[((d + 16) >> 5) mod 256]
 
-The correlation of pair p at lag l is C(p, l) = sum of term over k = 1 to 256, between -32,512 and 32,512. It is the sum of equation (8) of the reference with N = 1,024, N/4 = 256 bins, and beta = 8 tau. Because C(p, l) is an integer sum, its value does not depend on the order in which the bins are taken.
+The correlation of pair p at lag l is C(p, l) = sum of term over k = 1 to 256, between -32,512 and 32,512. It is the sum of equation (8) of the reference with N = 1,024, N/4 = 256 bins, and beta = tau. Because C(p, l) is an integer sum, its value does not depend on the order in which the bins are taken.
 
 Search order
 ~~~~~~~~~~~~
@@ -371,7 +371,7 @@ The correlation plane P(p, l) is 16-bit signed and zero after the init sequence.
 
     P'(p, l) = P(p, l) + ((C(p, l) - P(p, l)) >> s)
 
-with s = CTRL.SMOOTH sampled at the decision. P' lies between P and C, so it fits 16 bits. Pair p lives in macro PL(p / 8), word 64 (p mod 8) + l / 4, bits 16 (l mod 4) to 16 (l mod 4) + 15, written by a masked read-modify-write.
+with s = CTRL.SMOOTH sampled in the cycle of the decision. P' lies between P and C, so it fits 16 bits. Pair p lives in macro PL(p / 8), word 64 (p mod 8) + l / 4, bits 16 (l mod 4) to 16 (l mod 4) + 15, written by a masked read-modify-write.
 
 The peak of pair p is the lag with the largest P' over l = 0 to 255; of equal values the lowest lag wins. Its lag and P' are the pair's results. When the detector does not fire, the plane and the peaks are unchanged.
 
