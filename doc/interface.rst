@@ -123,7 +123,7 @@ The TDM output runs when CTRL.TDM_EN is 1. Its bit clock is clk_in / 10, and its
 
 A frame has 8 slots of 32 bits, 256 bit-clock periods, 2,560 cycles. Frame f occupies periods 256f to 256f + 255. Bit b of the frame (0 to 255) is launched at the falling edge in period 256f + b and sampled by the host at the rising edge that starts period 256f + b + 1. tdm_fsync is high during bit 0 of each frame only. Slot s (bits 32s to 32s + 31) carries microphone s, most significant bit first: its 16-bit sample in bits 31 to 16 of the slot word and zero in bits 15 to 0.
 
-Frame f carries sample f - 2 of every microphone (the decimated 48 kHz samples counted from capture start, see the specification's Decimation section); frames 0 and 1 carry zero. When TDM_EN is written to 1, output starts with the first frame that begins at least six cycles after the edge that takes the write, and tdm_bclk, tdm_fsync and tdm_sdata stay low until then. When TDM_EN is written to 0, they go low at once. They are low during reset, the init sequence and memory BIST. A write of 1 taken before capture cycle 0 (in the init sequence or memory BIST) starts output with frame 0. If it is taken one cycle before capture cycle 0 begins, tdm_bclk first rises at capture cycle 1 and is high for four cycles.
+Frame f carries sample f - 2 of every microphone (the decimated 48 kHz samples counted from capture start, see the specification's Decimation section); frames 0 and 1 carry zero. When TDM_EN is written to 1, output starts with the first frame that begins at least six cycles after the edge that takes the write, and tdm_bclk, tdm_fsync and tdm_sdata stay low until then. When TDM_EN is written to 0, tdm_bclk, tdm_fsync and tdm_sdata are low from the edge after the one that takes the write (cycle 1, counted from that edge), and tdm_bclk does not rise again until output restarts. A high phase of tdm_bclk in progress then ends early, after as little as one cycle. They are low during reset, the init sequence and memory BIST. A write of 1 taken before capture cycle 0 (in the init sequence or memory BIST) starts output with frame 0. If it is taken one cycle before capture cycle 0 begins, tdm_bclk first rises at capture cycle 1 and is high for four cycles.
 
 SPI register port
 -----------------
@@ -352,4 +352,4 @@ Memory BIST
 
 An Update-DR of MBIST_CTRL loads its RUN and select bits. RUN is carried to clk_in as a synchronized level. A rising edge of that level starts the test at clk_in speed on the selected macros, one group at a time in the order {SH0, SH1}, {SH2, SH3}, {PH0, PH1}, {PL0, PL1}, {PL2, PL3}, {FFT0, FFT1}, {FIRH}; a group with no selected macro is skipped. The select bits are taken at the start, so a select updated while RUN stays 1 is used from the next start. Each group runs March C- with every bit of a word alike, then a masked-write pass, then March C- with the odd bits inverted, as the specification's Test section gives. The FAIL bit of a macro is set when any read returns a wrong bit and is cleared when BIST starts. DONE is set when the last group ends and cleared when BIST starts. RUN falling to 0 before DONE ends BIST early. rst_n low during BIST also ends it, and BIST does not start again after the reset even if RUN is still 1. A RUN that rises while rst_n is low does not start BIST after the release either. To start BIST then, or to run it again, load RUN = 0 and then RUN = 1. FAIL and DONE are held until the next start or rst_n, which clears both, so they read 0 after rst_n until a BIST completes. FAIL reads as zero while DONE is 0.
 
-Starting BIST stops the datapath. The hop in flight, if any, is dropped with no interrupt, and neither HOP_DONE nor VOICE_DONE is set for it. HOP_COUNT reads 0 from the start of BIST. The PDM clocks and the TDM output stop low. When BIST ends (DONE, or RUN falling), the init sequence runs again, capture restarts at a new capture cycle 0 with every decimator and hop counter cleared, HOP_COUNT restarts from 0, and STATUS.FRESH is set when the init sequence ends. The registers other than HOP_COUNT, STATUS.BUSY and STATUS.FRESH keep their values.
+Starting BIST stops the datapath. The hop in flight, if any, is dropped with no interrupt, and neither HOP_DONE nor VOICE_DONE is set for it. HOP_COUNT reads 0 from the start of BIST. The PDM clocks and the TDM output are low from the clk_in edge after the one at which BIST starts, and neither clock rises again until capture restarts. A high phase of a PDM clock or of tdm_bclk in progress then ends early, after as little as one cycle. When BIST ends (DONE, or RUN falling), the init sequence runs again, capture restarts at a new capture cycle 0 with every decimator and hop counter cleared, HOP_COUNT restarts from 0, and STATUS.FRESH is set when the init sequence ends. The registers other than HOP_COUNT, STATUS.BUSY and STATUS.FRESH keep their values.

@@ -681,5 +681,7 @@ Changes after the freeze, each with its reason:
      - the same breakdown: flip-flops on the ungated clk_in tree drew 27.42 mW, 53% of the core's power, most of them holding their value, and the clock tree another 11.91 mW
    * - release 2.0.1: the layout alone, with islands of spare cells, a reserved clk_in leaf for each island, the tree stage's clock gate move removed and a pass of the ECO stage over the routed clock tree (the floorplan document, sections Clock tree and Spare cells). The RTL, ports, registers and function are those of release 2.0.
      - a change found after the base masks are made must be done in the metal and via masks alone, and release 2.0 has no cells for it.
+   * - release 2.0.2: the bit-clock enable that the clock divider reads is the TDM transmitter's armed flag and CTRL.TDM_EN together, so that tdm_bclk stops at the same edge as tdm_fsync and tdm_sdata
+     - the unit bench of the TDM transmitter and the clock divider failed with 15 errors: a write of TDM_EN = 0 taken in the last cycle of a bit-clock period gave one more rising edge of tdm_bclk, at which tdm_fsync and tdm_sdata changed
 
 Release 1.1 was built as a functional ECO on the routed release 1.0.1 database, and release 2.0 merges its change into the sources. The outline stays at the frozen size. The synthesized cell area grew from 704,242 um2 to 710,721 um2, and the routed layout fills 52.0% of the L.
