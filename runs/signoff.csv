@@ -1,20 +1,20 @@
 name,figure,value
 ssl_chip,bench_hop_latency_cycles,505560
-ssl_chip,cell_area_um2,951687
+ssl_chip,cell_area_um2,939845
 ssl_chip,core_area_um2,5.71786e+06
-ssl_chip,core_power_mw,33.7188
+ssl_chip,core_power_mw,33.5
 ssl_chip,die_area_um2,9.77813e+06
-ssl_chip,excepted_endpoints,17777
-ssl_chip,exceptions,33
-ssl_chip,hold_slack_ns,0.107223
+ssl_chip,excepted_endpoints,17779
+ssl_chip,exceptions,32
+ssl_chip,hold_slack_ns,0.109276
 ssl_chip,max_delays_ns,171.276
-ssl_chip,multicycles,51
+ssl_chip,multicycles,47
 ssl_chip,period_ns,8.138
-ssl_chip,power_mw,100.871
-ssl_chip,setup_slack_ns,0.341664
-ssl_chip,synth_cells,38618
-ssl_chip,timed_endpoints,83169
-ssl_chip,wire_length_um,3.42096e+06
+ssl_chip,power_mw,100.655
+ssl_chip,setup_slack_ns,0.229433
+ssl_chip,synth_cells,38581
+ssl_chip,timed_endpoints,83170
+ssl_chip,wire_length_um,3.4018e+06
 ssl_chip_eco1,bench_hop_latency_cycles,504792
 ssl_chip_eco1,cell_area_um2,917085
 ssl_chip_eco1,core_area_um2,5.71786e+06
