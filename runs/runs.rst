@@ -406,3 +406,33 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - 0.952
      - r17_release_2_0_1
      - judged d2d579a
+   * - recording run on the head of 54b4ea7's sources, make gds and signoff run --record over the layout checks
+     - 11 checks passed; runs/signoff.csv written
+     - +0.229
+     - 0
+     - +0.109 (fast)
+     - 0
+     - 0 router
+     - 0.940
+     - r18_release_2_0_2
+     - e674e4d
+   * - release run from a fresh clone, make release
+     - SIGNOFF FAIL, 30 checks passed, faults 12 of 13 (clock_branch_delay_cell)
+     - +0.229
+     - 0
+     - +0.109 (fast)
+     - 0
+     - 0 router; 0 DRC, main and density rules
+     - 0.940
+     - r18_release_2_0_2
+     - judged e674e4d
+   * - the released GDS, drc with the kit's extra rules, -j 2 beside the release run
+     - drc stopped at its time-out of 180 minutes, not passed
+     - 
+     - 
+     - 
+     - 
+     - not judged
+     - 
+     - r18_release_2_0_2
+     - judged e674e4d
