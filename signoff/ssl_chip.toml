@@ -60,8 +60,8 @@ needs = ["build/pnr/6_final.def"]
 command = "make clock_insertion_slow"
 says = "clock_tree: slow FAIL skew"
 
-# a delay cell on one leaf stays within the skew limit at the fast corner, so this one stands at the root of a
-# gated branch
+# one delay cell, on a leaf or at the root of a gated branch, can stay within the skew limit at the fast corner, so
+# this fault puts two in series on one branch of the tree
 [[fault]]
 name = "clock_branch_delay_cell"
 build = "python3 tests/cases/faults/clock_delay_cell.py branch build/pnr/6_final.def"

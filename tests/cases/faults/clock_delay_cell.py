@@ -51,14 +51,13 @@ def main():
     lef = LEF.read_text()
     scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
 
-    # clock buffers of the tree builder at the chosen level
-    prefix = r"clkbuf_leaf_" if level == "leaf" else r"clkbuf_(?!leaf_)"
+    # clock buffers of the tree builder
     buffers = {}
-    for match in re.finditer(rf"^\s*-\s+({prefix}\S+)\s+(sg13g2_buf_\d+)\s.*?PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", text, re.M):
+    for match in re.finditer(r"^\s*-\s+(clkbuf_\S+)\s+(sg13g2_buf_\d+)\s.*?PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", text, re.M):
         name, cell, x, y, orient = match.groups()
-        buffers[name] = {"cell": cell, "x": int(x) / scale, "y": int(y) / scale, "orient": orient, "access": {}, "sinks": 0}
+        buffers[name] = {"cell": cell, "x": int(x) / scale, "y": int(y) / scale, "orient": orient, "access": {}, "loads": []}
 
-    # vias where the routes reach each buffer's pins
+    # vias where the routes reach each buffer's pins, and the loads that each buffer drives
     nets = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.M | re.S).group(1)
     for statement in re.split(r";\s*\n", nets):
         pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split(" + ")[0])
@@ -71,42 +70,52 @@ def main():
             buffer["access"][pin] = [(x - buffer["x"], y - buffer["y"]) for x, y in vias
                                      if 0 <= x - buffer["x"] <= width and 0 <= y - buffer["y"] <= height]
             if pin == "X":
-                buffer["sinks"] = len(pins) - 1
-
-    # leaves by load, branches from the root down
-    def rank(name):
-        depth = 0 if level == "leaf" else int(re.match(r"clkbuf_(\d+)_", name).group(1))
-        return depth, -buffers[name]["sinks"], name
+                buffer["loads"] = [load for load, _ in pins if load != inst]
 
     # the delay cell must sit where the routes still reach both of its pins, or the new layout does not extract
-    choice = None
-    for name in sorted(buffers, key=rank):
-        buffer = buffers[name]
-        if any(len(buffer["access"].get(pin, [])) != 1 for pin in ("A", "X")):
-            continue
-        for cell in DELAY_CELLS:
-            place = fit(buffer, *master(lef, cell))
-            if place:
-                choice = (name, cell) + place
-                break
-        if choice:
-            break
-    if choice is None:
-        sys.exit(f"no {level} clock buffer in {path} can take a delay cell over its routed pins")
-    name, cell, orient, shift = choice
-    buffer = buffers[name]
+    def place(names):
+        for name in names:
+            buffer = buffers[name]
+            if any(len(buffer["access"].get(pin, [])) != 1 for pin in ("A", "X")):
+                continue
+            for cell in DELAY_CELLS:
+                fitted = fit(buffer, *master(lef, cell))
+                if fitted:
+                    return (name, cell) + fitted
+        return None
 
-    pattern = re.compile(rf"^(\s*-\s+{re.escape(name)}\s+)sg13g2_buf_\d+(\s.*?PLACED\s+)\(\s*-?\d+\s+(-?\d+)\s*\)\s+\w+", re.M)
-    replacement = rf"\g<1>{cell}\g<2>( {round((buffer['x'] + shift) * scale)} \g<3> ) {orient}"
-    text, count = pattern.subn(replacement, text)
-    if count != 1:
-        sys.exit(f"{name} was not rewritten in {path}")
+    def load_rank(name):
+        return -len(buffers[name]["loads"]), name
+
+    # a leaf by its load; or the highest branch buffer that takes the cell and drives a clock buffer that takes one
+    # too, the one of most loads, so that the sinks below see both delays in series
+    if level == "leaf":
+        choices = [place(sorted((name for name in buffers if name.startswith("clkbuf_leaf_")), key=load_rank))]
+    else:
+        roots = [name for name in buffers if not name.startswith("clkbuf_leaf_")]
+        choices = [None]
+        for name in sorted(roots, key=lambda name: (int(re.match(r"clkbuf_(\d+)_", name).group(1)),) + load_rank(name)):
+            root = place([name])
+            below = root and place(sorted((load for load in buffers[name]["loads"] if load in buffers), key=load_rank))
+            if below:
+                choices = [root, below]
+                break
+    if None in choices:
+        sys.exit(f"no {level} clock buffer in {path} can take a delay cell over its routed pins")
+
+    for name, cell, orient, shift in choices:
+        buffer = buffers[name]
+        pattern = re.compile(rf"^(\s*-\s+{re.escape(name)}\s+)sg13g2_buf_\d+(\s.*?PLACED\s+)\(\s*-?\d+\s+(-?\d+)\s*\)\s+\w+", re.M)
+        replacement = rf"\g<1>{cell}\g<2>( {round((buffer['x'] + shift) * scale)} \g<3> ) {orient}"
+        text, count = pattern.subn(replacement, text)
+        if count != 1:
+            sys.exit(f"{name} was not rewritten in {path}")
+        print(f"{name} ({buffer['cell']}, {len(buffer['loads'])} sinks) is now {cell} {orient}, {shift:+.2f} um along its row, in {path}")
 
     # a new file in place of the old one, which may be shared with another copy
     part = path.with_name(path.name + ".part")
     part.write_text(text)
     os.replace(part, path)
-    print(f"{name} ({buffer['cell']}, {buffer['sinks']} sinks) is now {cell} {orient}, {shift:+.2f} um along its row, in {path}")
 
 
 if __name__ == "__main__":
