@@ -1,6 +1,10 @@
 include = ["signoff/ssl_chip.limits.toml", "signoff/ssl_chip.sources.toml", "signoff/ssl_chip.common.toml"]
 design = "design.json"
 
+# the kit's maximal deck runs flat on one thread over the whole die: 6,934 s on release 2.0.1's GDS, and over the
+# 180-minute time-out on release 2.0.2's beside a release run, so every time-out is doubled
+patience = 2
+
 # release 2.0.1's own targets: the spare cells add leakage alone, so the core's power on the workload run stays
 # within 2% of release 2.0's 33.18 mW; pad power and the routed logic cells, spares included, keep release 2.0's bars
 [[goal]]
