@@ -1,5 +1,5 @@
 Release 2.0.2: TDM stop, memory BIST timed at speed, the sample store proved
-===========================================================================
+============================================================================
 
 Release 2.0.2 mends three faults of release 2.0.1 in one new layout run: the TDM bit clock gave one more short pulse after TDM_EN was written to 0, the func mode held bist_active constant so that no at-speed mode timed the paths that it launches, and the rtl check's waiver for the sample store freed every register of the unit. The outline, pads, pin order, macro places, supply grid and spare cell rules are those of release 2.0.1. The flow builds the die anew from the changed RTL and constraints, rather than as a functional ECO on release 2.0.1's routed database: the constraint change gives the repair stages paths that they never saw, which only a run through them repairs, and the spare cells stay unused for a later change.
 
@@ -42,10 +42,10 @@ The placement stage put down 37 islands, one fewer than release 2.0.1, since the
 
 The flow's own timer after the ECO stage: func setup at slow +0.148 ns, hold +0.104 ns at fast and +0.282 ns at slow; shift setup +2.167 ns; mbist setup +0.090 ns; no failing endpoint in any mode.
 
-Release run
------------
+First release run
+-----------------
 
-The release run cloned e674e4d beside the locked limits and bench into a fresh folder (the lock's files equal to the clone's), with its build folder linked to an empty one, and ran ``make release`` from 00:12. The flow to GDS took 19 minutes, beside a CI run, and the own checks 3 hours 9 minutes, against release 2.0.1's 7 and 32, beside the drc run below: the two gate-level window simulations took most of it, the search window's 69 minutes at about 500 clk_in cycles a second, and each of their Verilator builds about 19 minutes. Every own check passed: floorplan, scan shift through the six chains, four-state, memory BIST through JTAG with good macros and three faults, final equivalence (EQUIVALENT, 3,812 of 3,812 compare points, with the spare cells in the netlist), the ECO sweep trial, IR drop and current density in both windows, clock trunk, insertion delay and skew at slow and fast, and the spare islands. Their figures:
+The first release run cloned e674e4d beside the locked limits and bench into a fresh folder (the lock's files equal to the clone's), with its build folder linked to an empty one, and ran ``make release`` from 00:12. The flow to GDS took 19 minutes, beside a CI run, and the own checks 3 hours 9 minutes, against release 2.0.1's 7 and 32, beside the drc run below: the two gate-level window simulations took most of it, the search window's 69 minutes at about 500 clk_in cycles a second, and each of their Verilator builds about 19 minutes. Every own check passed: floorplan, scan shift through the six chains, four-state, memory BIST through JTAG with good macros and three faults, final equivalence (EQUIVALENT, 3,812 of 3,812 compare points, with the spare cells in the netlist), the ECO sweep trial, IR drop and current density in both windows, clock trunk, insertion delay and skew at slow and fast, and the spare islands. Their figures:
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +89,42 @@ The release run cloned e674e4d beside the locked limits and bench into a fresh f
 
 Its figures: power 100.66 mW, core 33.50 mW, pads 67.16 mW; cell area 939,845 um2; wire 3,401,805 um; setup +0.229 ns (func and mbist at slow), hold +0.109 ns at fast and +0.293 ns at slow; hop latency 505,560 cycles; 38,581 synthesized cells; IR drop 0.265% at 1 x the workload; coverage 99.06% of lines and 97.51% of branches; mutants 29 of 30 and 16 of 20. The record check found them within its tolerance of runs/signoff.csv.
 
-The failed item is one of the project's planted faults: tests/cases/faults/clock_delay_cell.py made clkbuf_0__00828_ (sg13g2_buf_8, the root of a gated branch with 6 sinks) a sg13g2_dlygate4sd3_1, and the fast clock check then read skew 0.580 ns (0.449 late alone, 0.401 early alone), under the 0.6 ns limit, so it passed where it had to fail. On release 2.0.1's layout the same fault failed the check. The clock check itself did not change; the fault is too weak on this tree, whose fast skew is 0.266 ns. It is open: the fault needs a branch whose delay cell takes skew past the limit, and the release a new sign-off run. ``make release`` goes on to the hand-off whatever the sign-off gave; that step was still running when this record was written, and its result is not recorded here.
+The failed item is one of the project's planted faults: tests/cases/faults/clock_delay_cell.py made clkbuf_0__00828_ (sg13g2_buf_8, the root of a gated branch with 6 sinks) a sg13g2_dlygate4sd3_1, and the fast clock check then read skew 0.580 ns (0.449 late alone, 0.401 early alone), under the 0.6 ns limit, so it passed where it had to fail. On release 2.0.1's layout the same fault failed the check. The clock check itself did not change; the fault is too weak on this tree, whose fast skew is 0.266 ns. ``make release`` goes on to the hand-off whatever the sign-off gave; that step was still running when the run was stopped, and its result is not recorded.
+
+The branch clock fault
+----------------------
+
+Of the depth-0 buffers of the gated branches, only two take a delay cell over their routed pins on this layout: clkbuf_0__00828_, the one above, and clkbuf_0__00882_, whose branch has the longest wire of the two (668 um) but feeds no clk_in register in the func mode; with the cell there, ``make clock_insertion_fast`` read skew 0.266 ns, unchanged. One delay cell on a leaf or at the root of a gated branch can thus stay inside the limit at fast, where the tree's own skew is 0.266 ns. The fault now puts two delay cells in series on one branch (d863211): the highest branch buffer that takes the cell and drives a clock buffer that takes one too, and that buffer, the one of most loads. On the first release run's DEF it made clkbuf_7_4_0__00815_ (2 sinks) and clkbuf_8_6_0__00815_ (4 sinks) sg13g2_dlygate4sd3_1, and the fast clock check failed as it must::
+
+    clock_tree: fast latest 1.975 ns at u_core.u_sh2.u_collar.macro_addr[1]$_DFF_PP0_/CLK
+    clock_tree: fast earliest 1.010 ns at u_core.u_cordic.polar_index[2]$_DFF_PP0_/CLK
+    clock_tree: fast FAIL skew 0.965 ns over 0.600 ns
+
+The leaf fault picks the same buffer as before (the DEF it writes is byte for byte the old script's). ``signoff run signoff/ssl_chip.toml -j 4 --only faults`` on the first release run's build, with the new fault, passed 9 of 9 faults in 520 s (the four faults planted only at a release left out). The design, the layout and the clock check did not change.
+
+The sign-off's time-outs were doubled (patience = 2, 42e62c7), for the extra rules' drc run below.
+
+Second release run
+------------------
+
+The second release run cloned 42e62c7 beside the locked limits and bench into a fresh folder (the lock's files equal to the clone's), with its build folder linked to an empty one, and ran ``make release`` from 06:22. The flow to GDS took 20 minutes. Its final DEF and netlist are byte for byte the first release run's; its GDS differs only in the dates of its library and structure header records (read record by record: 18,010,634 records, the same types and lengths, 1 BGNLIB and 537 BGNSTR records apart), so that the two GDS files hold the same geometry. The own checks ran from 06:42 to 09:47, beside a CI run and the drc run below, and each passed with the same figures as in the first release run (the table above), final equivalence EQUIVALENT again.
+
+``signoff run signoff/ssl_chip.toml -j 8 --release`` then ran from 09:48 and ended SIGNOFF PASS (checks that passed with nothing to add are left out)::
+
+    PASS  bench        16 of 16 items passed        the runs took 158 s in all; over 40 s makes gatesim and mutants slow
+    PASS  slack        60 of 60 items passed
+    PASS  drc          3 of 3 items passed          the kit's extra rules were not run: a release of over 10,000 cells
+    PASS  rtl          7 of 7 items passed          170 of 28422 compare points rest on 20000 random cycles
+    PASS  lvs          28 of 28 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      22 of 22 items passed, 4717 s
+    PASS  mutants      2 of 2 items passed          survivors 13 (all); 92, 97, 102, 109 (control)
+    PASS  goals        6 of 6 items passed
+    PASS  faults       13 of 13 items passed, 896 s
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS ssl_chip: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its figures equal the first release run's: power 100.66 mW, core 33.50 mW, pads 67.16 mW; cell area 939,845 um2; wire 3,401,805 um; setup +0.229 ns (func and mbist at slow), hold +0.109 ns at fast and +0.293 ns at slow; hop latency 505,560 cycles; 38,581 synthesized cells; IR drop 0.265% at 1 x the workload; coverage 99.06% of lines and 97.51% of branches; mutants 29 of 30 and 16 of 20. The rtl check rested 170 of 28,422 compare points on random cycles, against 204 in the first run on the same netlist (its random cycles differ from run to run), none in the sample store. The faults check planted all 13 faults and each failed its check; clock_branch_delay_cell made clock_insertion_fast fail as above. The hand-off step (``make handoff``) then wrote the views of the three corners and every hand-off report with no failure, and ``make release`` ended at 11:30 with no failed step, 5 hours 8 minutes after it began.
 
 
 Extra DRC rules on the released GDS
@@ -100,12 +135,23 @@ In the release run's clone, once its GDS was written, ``signoff run signoff/ssl_
     ERROR drc          2 of 3 items passed, 11303 s
             error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
 
-The kit's maximal deck, with the 272 extra rules, had not ended after 180 minutes, where release 2.0.1's run of it on the same size of GDS took 6,934 s in all. The GDS's SHA-256 (39e89cc8...) was the same at the run's start and end. The extra rules are therefore not passed on this layout; the release run's drc check ran the main and density rules and passed.
+The kit's maximal deck, with the 272 extra rules, had not ended after 180 minutes, where release 2.0.1's run of it on the same size of GDS took 6,934 s in all. On two threads the sign-off ran the deck as one job on one thread over the whole die. The GDS's SHA-256 (39e89cc8...) was the same at the run's start and end.
+
+The same command with ``-j 8`` and the doubled time-outs, at 42e62c7 in the same clone and on the same GDS (SHA-256 39e89cc8... at its start), ran from 06:22 to 08:06 beside the second release run. The sign-off split the maximal deck into six parts that ran side by side, and the check passed::
+
+    PASS  drc          3 of 3 items passed, 6228 s
+            note: not counted: 934 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+      gds/wires  0 shapes of the database are missing from the GDS
+      gds/cells  0 cells differ between the GDS and the database
+      deck       ran 863 KLayout rules, density; markers in build/signoff/drc_extra2/drc
+      drc_violations 0
+
+The second release run's GDS holds the same geometry (above), so the extra rules pass on the released layout.
 
 Before and after
 ----------------
 
-Release 2.0.1's figures are those of its release run of eabc3da (runs/r17_release_2_0_1.rst); release 2.0.2's come from the release run of e674e4d.
+Release 2.0.1's figures are those of its release run of eabc3da (runs/r17_release_2_0_1.rst); release 2.0.2's come from the second release run, of 42e62c7, whose figures equal the first's.
 
 .. list-table::
    :header-rows: 1
@@ -188,12 +234,11 @@ The insertion delay at slow rose by 0.48 ns, measured from the pad with the cons
 Not run or open
 ---------------
 
-- Release 2.0.2 is not signed off: the faults check failed on clock_branch_delay_cell (above), and no sign-off run has passed on this layout since.
-- The kit's extra DRC rules did not finish on the released GDS within the sign-off's 180-minute time-out, on two threads beside the release run; they are not passed on this layout.
+- The first release run's hand-off step was still running when that run was stopped; its result is not recorded.
 - ``make signoff`` was not run on its own from a clean checkout; the release run's step stands for it.
 - Mutants: 13 survives the main bench, which alone counts at a release; 92, 97, 102 and 109 survive among the control mutants. The draw differs from release 2.0.1's, since the RTL changed.
-- The bench's runs took 143 s against the advised 40 s, on this machine and beside the drc run.
-- The rtl check rested 204 of 28,422 compare points on random cycles, none in the sample store; its RTL reader's numbering of one-bit unpacked arrays is worked with by the three listed arrays.
+- The bench's runs took 158 s against the advised 40 s, on this machine and beside other runs.
+- The rtl check rested 170 of 28,422 compare points on random cycles in the second release run (139 in the FFT, 26 in the FIR, 5 in the detector) and 204 in the first, none in the sample store; its RTL reader's numbering of one-bit unpacked arrays is worked with by the three listed arrays.
 - A write of TDM_EN = 1 taken one cycle before capture cycle 0 gives a first tdm_bclk high phase of four cycles, which the interface states and which is not changed.
 - 121 of the 222 tie nets also run on Metal3, where the plan asks for Metal1 and Metal2.
 - The island count (37) and size (27 cells, 342.9 um2) exceed the plan's estimates (about 32 and about 23 cells).
@@ -201,3 +246,4 @@ Not run or open
 - Skew at slow is 0.561 ns of 0.6 and insertion delay 3.091 ns of 3.5, each closer to its limit than in release 2.0.1; no tree trial was run.
 - The ECO sweep trial removes, in memory, one inverter of the routed layout that drives nothing (rebuffer1540); the layout keeps it.
 - The memory BIST window draws 60.48 mW of core power against the search window's 39.34 mW.
+- The extra rules ran on the first release run's GDS file, whose geometry the second's equals record by record; they were not run on the second's file itself.

@@ -436,3 +436,43 @@ Each row is one run of the flow on the full design, with the figure of the stage
      - 
      - r18_release_2_0_2
      - judged e674e4d
+   * - the branch clock fault on the first release run's build: make clock_insertion_fast, then signoff run --only faults
+     - fast skew 0.965 ns with the two delay cells, clock check FAIL as it must; faults 9 of 9 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r18_release_2_0_2
+     - d863211
+   * - CI (.ci/run) on a clean clone with an empty HOME
+     - passed, 22 min 25 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r18_release_2_0_2
+     - judged 42e62c7
+   * - the released GDS, drc with the kit's extra rules, -j 8
+     - drc passed, 863 rules, 6,228 s
+     - 
+     - 
+     - 
+     - 
+     - 0 DRC, extra rules included
+     - 
+     - r18_release_2_0_2
+     - judged 42e62c7
+   * - second release run from a fresh clone, make release
+     - SIGNOFF PASS, 31 checks passed, faults 13 of 13
+     - +0.229
+     - 0
+     - +0.109 (fast)
+     - 0
+     - 0 router; 0 DRC, main and density rules
+     - 0.940
+     - r18_release_2_0_2
+     - judged 42e62c7
